@@ -1,0 +1,591 @@
+Architecture
+============
+
+Timpanogos-VBP is the vector baseband processor of a 5G base-station modem chip. It runs uplink channel estimation,
+equalization and soft demapping on 16-bit complex samples, under the control of 64-bit vector operations, and it is
+hardened on ASAP7 at 850 MHz (a period of 1176 ps). The design is built at two levels. The lane tile ``vbp_tile`` is
+hardened once and placed eight times. The top ``vbp_top`` holds the eight tiles, a sample memory of 16 SRAM banks, the
+request and return crossbars, the bank arbiter, the operation sequencer, the sample input and LLR output streams and the
+configuration ring node.
+
+The eight lanes run one operation in lockstep, one element per lane per step. Without bank conflicts a step completes
+each cycle, which gives eight complex multiply-accumulates per cycle. The behaviour at the ports and registers is
+specified in the Interface document, and this document refers to its sections by title.
+
+Lane tile
+---------
+
+A tile is one lane. It contains the units below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Address generator
+     - ``vbp_agu``
+     - 12-bit word address in linear, modulo, bit-reversed and indexed (gather) mode
+   * - Register file
+     - ``vbp_regfile``
+     - ``RF_ENTRIES`` entries of 32 bits, two read ports and two write ports
+   * - Multiply-accumulator
+     - ``vbp_cmac``
+     - Four 16 x 16 multipliers, 40-bit I and Q accumulators
+   * - Rounding unit
+     - ``vbp_round``
+     - Right shift, round half to even, saturation to 16 bits
+   * - Demapper
+     - ``vbp_demap``
+     - Max-log LLRs for QPSK to 256-QAM, two per cycle
+   * - Lane control
+     - ``vbp_lane_ctrl``
+     - Decode, port registers, stall hold, clock enables
+
+The address generator gives each lane the address of the element that the operation's element order assigns to it, as
+defined in Address generation of the Interface. Element order is a field of each operation and applies in all address
+modes. Operations that combine vectors therefore pair element *n* of one with element *n* of the other, whatever modes
+loaded them.
+
+``RF_ENTRIES`` is 16 by default. It is set once, between 8 and 32, after trial synthesis. Each entry holds one complex
+value and sits behind a separate clock gate. One write port takes load returns at W and the other takes arithmetic
+results at E5. A load and a result can therefore land in the same cycle.
+
+The multiply-accumulator takes one operand from memory and one from the register file, and can conjugate either.
+Products are 32 bits, the cross terms 33 bits and the accumulators 40 bits. The accumulate loop closes in one stage. In
+a lane that does not take part, the operand registers hold their values through their clock gates. Because no gating
+logic sits inside the multiplier path, operand isolation adds no delay to the multiply-accumulate.
+
+Every result that returns to 16 bits passes through the rounding unit, and the reference model defines each of its bits.
+Rounded results go to the register file or to the demapper. Memory is written only by ``STORE``, which reads the
+register file at D and requests at A. Memory order thus follows issue order, and the register scoreboard orders a store
+behind the result that it stores.
+
+The demapper works on the unit-scale equalized symbol, whose decision thresholds are fixed multiples of the
+constellation's amplitude. For each bit, parallel comparisons find the region of the symbol in its dimension, and the
+region selects a piecewise-linear distance metric. Two metrics per cycle are then multiplied by the element's
+reliability, rounded half to even and saturated to 8 bits. Two multipliers are enough because the LLR stream takes two
+LLRs per lane per cycle at every order. The reliability is given per element because the post-equalization SNR varies
+across resource elements. The metric and the LLR are defined in Demapper of the Interface.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+A conflict-free step passes the stages below. Loads end at W, multiply-accumulates at E4, rounded results at E5 and
+demapped steps at M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Stage
+     - Place
+     - Work
+   * - D
+     - tile
+     - Operation decoded, register file read (index, store data, register operands)
+   * - A
+     - tile
+     - Address formed, request registered at the tile edge
+   * - X
+     - top
+     - Request in the lane's skid and slot at the middle of the band
+   * - B
+     - top
+     - Arbitration, bank mux, SRAM access
+   * - R
+     - top
+     - SRAM data through the return crossbar into the lane's return register
+   * - T
+     - tile
+     - Return data registered at the tile edge
+   * - W
+     - tile
+     - Register-file write of a load
+   * - E1, E2
+     - tile
+     - Partial products, then products
+   * - E3, E4
+     - tile
+     - Cross terms, then accumulation
+   * - E5
+     - tile
+     - Round and saturate, result to the register file or the demapper
+   * - M1, M2
+     - tile
+     - Regions and metrics, then reliability multiply
+   * - M3, M4
+     - tile
+     - Round and saturate, then the LLR output register
+
+Every tile port is registered inside the tile, and each path between tile and top runs from flop to flop. A bank stall
+holds D, A and the request register as described under Stall protocol in the Interface, while steps past the arbiter go
+on. The sequencer's latency counters count only cycles in which the pipeline advanced, so a stall cannot release a
+dependent operation early.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Unit
+     - Module
+     - Function
+   * - Sample memory
+     - ``vbp_sram``
+     - 16 banks of ``fakeram7_256x32``
+   * - Bank slices
+     - ``vbp_bank``
+     - Local winner logic and the 9:1 request mux of each bank
+   * - Arbiter
+     - ``vbp_arbiter``
+     - Lane skids and slots, grants, pending mask, stall
+   * - Return crossbar
+     - ``vbp_xbar_return``
+     - 16:1 return mux and return register of each lane
+   * - Sample writer
+     - ``vbp_sample_in``
+     - AXI4-Stream input, four-beat FIFO, bank group requests
+   * - Sequencer
+     - ``vbp_sequencer``
+     - Operation queue, step issue, scoreboard, lane enables
+   * - LLR output
+     - ``vbp_llr_out``
+     - Collector, packer, 20-beat FIFO, AXI4-Stream output
+   * - Ring node
+     - ``vbp_ring``
+     - Frame forwarding and the crossing into the core domain
+   * - Configuration
+     - ``vbp_config``
+     - Core registers and the broadcast bus to the tiles
+
+Memory organisation
+~~~~~~~~~~~~~~~~~~~
+
+The sample memory is 16 single-port banks of ``fakeram7_256x32`` behind the wrapper ``vbp_sram``, 4096 words of 32 bits
+(16 KiB) in all. Interleaving is low-order. The bank is address bits 3:0 and the row is bits 11:4. Consecutive words
+thus lie in consecutive banks, and a unit-stride step of eight lanes touches eight banks. This organisation, interleaved
+single-port banks with linear, modulo and bit-reversed (FFT) address modes, follows *Silicon IP for Programmable
+Baseband Processing*, section "Memory organization". Flexible address generation over regular memory, as in
+*Acceleration in Programmable Multi-Standard Baseband Processors*, sections "Radix-4 FFT/MWT" and "Interleaver", is what
+the modulo, bit-reversed and indexed modes provide for FFT and interleaving orders. The network described in *Silicon IP
+for Programmable Baseband Processing*, section "The Network", avoids arbitration by giving each unit a memory of its
+own. Here the lanes share the banks and gather addresses depend on data, so bank conflicts are resolved by arbitration
+and replay.
+
+Arbitration
+~~~~~~~~~~~
+
+The arbiter owns eight lane slots at the middle of the band. Each slot holds one request (valid, 12-bit address, write
+enable, 32-bit write data). In one cycle the arbiter forms the grants for all 16 banks and the pending mask for all
+lanes, with these rules:
+
+- The winner on a bank is the lowest-numbered lane that requests it.
+- A lane that reads the same word as a reading winner is granted with it, and the word is returned to both.
+- Every other lane on that bank is pending. It keeps its slot and is presented again in the next cycle.
+- While any lane is pending, no slot takes a new request. This is the stall.
+
+The pending set only shrinks, so a step with *k* lanes on one bank completes in *k* cycles and no lane starves. The
+slots, the grant logic and the pending mask form a one-cycle loop and are placed together. The stall and the replay mask
+reach the tiles through registers. Each lane has a skid buffer ahead of its slot to take the requests already sent when
+the stall is raised. Its depth is derived under Sizes and budgets.
+
+Each bank slice repeats the winner logic locally from the same slot registers, so that no grant has to travel from the
+arbiter to the bank, and it drives its SRAM through a 9:1 mux of the eight lanes and the sample writer. The outcomes for
+requests that meet are listed under Ordering and shared resources in the Interface.
+
+Return crossbar
+~~~~~~~~~~~~~~~
+
+The return crossbar is a 16:1 mux of 32 bits for each lane, selected by the bank of the lane's grant. It carries 256
+bits from 16 banks to eight lanes. Returns are aligned to the step. A granted lane's data waits in its return register
+until the step's last lane is granted, and then the returns of the whole step go to the tiles in the same cycle. The
+lanes stay in lockstep, and the LLR collector and the scoreboard see each step whole.
+
+Sample writer
+~~~~~~~~~~~~~
+
+The sample writer takes the 128-bit stream into a four-beat FIFO and writes each beat as four consecutive words, which
+fall in one aligned group of four banks. It requests its group as the ninth input of those four bank muxes. The rule by
+which it gets the group, and the reservation that ends a long wait, are given under Ordering and shared resources in the
+Interface. Ordering between the writer and the lanes comes only from ``WAIT``.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer takes operations from a four-entry queue behind the valid/ready port and broadcasts one operation at a
+time to all tiles. It issues one step per cycle, or one every *m*/2 cycles for ``DEMAP``, and holds issue while the
+arbiter stalls, while the scoreboard waits and while a ``DEMAP`` step has no LLR credit. The operation classes are
+listed under Operations in the Interface.
+
+The scoreboard tracks register-file writes in flight and holds an operation that reads a register until the write has
+landed. Its latency counters advance only in cycles in which the pipeline advanced. The sequencer also counts the steps
+in flight for each lane. A tile's lane enable is high while its lane is in the operation's mask, while it has steps in
+flight, and during reset. Because the enable is registered beside the tile's root clock gate, the sequencer raises it
+one cycle ahead of the first step. The sequencer also resolves the operation's ``shift`` field to a shift amount from
+``ROUND_SHIFT0`` to ``ROUND_SHIFT3``.
+
+LLR output
+~~~~~~~~~~
+
+The collector takes two LLRs per lane per cycle from the tiles, and the packer fills 16-byte beats in the order given
+under LLR output in the Interface, across steps. A ``DEMAP`` step is issued only against credits for its bytes in the
+20-beat LLR FIFO. A credit returns when a beat leaves on the stream. Back-pressure therefore stops issue and drops no
+LLR.
+
+Ring node and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node runs on ``ring_clk``. Frames pass through it with one cycle of latency. A write to a core register crosses
+into the core domain by a request and acknowledge handshake through two-flop synchronizers (``vbp_sync``). The ring node
+sees the core reset through a separate synchronizer and drops a write that is still crossing when it asserts. The
+configuration unit holds the core registers and sends writes to the tiles on a registered broadcast bus (``cfg_valid``,
+``cfg_addr``, ``cfg_data``). In each tile the configuration registers sit behind a separate clock gate, enabled by the
+write strobe, on a branch ahead of the root gate, so a tile whose lane is off still takes all writes.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1176 ps in ``func``, 10 ns in ``shift``
+     - Everything except the ring node
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - Ring node
+
+The only crossings are the ring node's write handshake and the core reset seen by the ring node, both through two-flop
+synchronizers.
+
+The core reset ``rst_n`` and the ring reset ``ring_rst_n`` are active low. Each is asserted asynchronously and released
+through ``vbp_reset_sync`` in its own domain. Core flops use the synchronized reset synchronously to map to scan flops,
+and the tiles receive it through a register stage. Datapath registers have no reset, and SRAM contents are not reset.
+Reset opens all clock gates, because a synchronous reset does not reach a flop behind a closed gate. The core stays in
+reset for 16 cycles after the synchronized release. This covers the register stage to the tiles and the cycle that each
+gate's enable register takes to open the gate, and it leaves room for reset register stages that placement may add. What
+each reset alone does at the ports is given under Resets in the Interface.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, ``scan_en`` opens all clock gates through
+their ``test_enable`` inputs, and ``test_mode`` takes both resets from the ports past their synchronizers. Scan is full.
+Every flop except the first stage of a synchronizer is on a chain, with a scan mux ahead of the few flops that keep an
+asynchronous reset. Chains are built per clock domain and stitched after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Level
+     - Chains
+     - Contents
+   * - Tile
+     - 4
+     - The tile's flops, all on ``clk``, about 450 to a chain (estimate)
+   * - Top
+     - 0 to 14
+     - The 32 tile chains, two or three to a chain, and the top's ``clk`` flops, the longest about 1,350 flops
+       (estimate)
+   * - Top
+     - 15
+     - The ring node's flops on ``ring_clk``
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are explicit ``vbp_clock_gate`` instances on ICGx1 cells. A gate near the clock root sees an early clock,
+which leaves its enable less of the period. The tile's root gate is therefore driven by the lane enable register placed
+beside it and clocked from the same point of the tree, and the sequencer loads that register a cycle ahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Level
+     - Gated registers
+     - Enable
+   * - Tile
+     - Everything below the root gate
+     - Lane enable from the sequencer
+   * - Tile
+     - Configuration registers, on a branch ahead of the root gate
+     - Configuration write strobe
+   * - Tile
+     - Each register-file entry
+     - Write to that entry
+   * - Tile
+     - Accumulators, operand registers, pipeline stages
+     - Valid step in the stage
+   * - Top
+     - Lane slots, return registers
+     - Request taken, grant
+   * - Top
+     - Queue and stream FIFOs, stream output registers
+     - Write, beat loaded
+   * - Top
+     - Configuration registers
+     - Write enable
+   * - Top
+     - Sequencer operation registers
+     - Issue
+
+Every level must have at least 92% of its flops behind a gate. The ungated flops are the synchronizers, the reset
+stages, the enable registers beside the gates, the arbiter's pending mask and the counters that change each cycle.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile starts at 78 x 78 um. Its final size is set from the area of the first scan netlist, with the growth through
+clock tree and repair, so that it ends at 58% utilization (see Sizes and budgets). All 208 signal pins, for the
+crossbar, the control and the clock, are on one edge, on M5, with the clock pin at the middle of the edge. The tile
+routes on M1 to M6.
+
+Top outline
+~~~~~~~~~~~
+
+The top starts at 366 x 240 um, about 1.53:1. The tiles sit in two rows of four against the north and south edges, with
+10 um channels between them (the limit is 12 um) and 12 um margins at the west and east edges. Lanes 0 to 3 form the
+south row from west to east, placed R0 with their pin edges facing north. Lanes 4 to 7 form the north row from west to
+east, mirrored (MX) with their pin edges facing south. Every tile's pins therefore face the band between the rows.
+
+The band is 84 um high. Its center line holds the 16 SRAMs (8.36 x 42 um each) in eight mirrored pairs. In each pair the
+west macro is mirrored (MY) and the east macro is placed R0, so that both pin edges face a shared channel of about 6 um,
+where the two banks' slices sit. Pair *p* holds banks 2\ *p* and 2\ *p* + 1, pairs 0 to 3 west of the middle and pairs 4
+to 7 east of it. The macros take 42 um of the band's height and leave a strip of 21 um on each side. The arbiter and the
+lane slots sit at the middle of the band. Each lane's return mux and return register sit in the strip between the bank
+row and that lane's tile. The sample writer and the ring node are at the west end of the band, and the sequencer and the
+LLR output at the east end, next to their pins. The top routes on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 14
+
+   * - Edge
+     - Pins
+     - Signal pins
+   * - West
+     - ``clk``, ``rst_n``, sample input, configuration ring, ``scan_en``, ``test_mode``, ``scan_in``
+     - 187
+   * - East
+     - LLR output, operation queue, ``scan_out``
+     - 230
+   * - North, south
+     - None (tile rows)
+     - 0
+
+The pins are on M4, within the band's 84 um of each edge, with ``clk`` at the middle of the west edge. Each scan chain
+enters on the west and leaves on the east.
+
+Power
+-----
+
+Both levels have one supply pair, VDD and VSS, always on. The tile grid has M1 and M2 rails along the rows and M5 and M6
+straps, and its supply pins are on M6. The top adds M7 straps over everything and a mesh on M8 and M9, and it joins the
+SRAMs by a macro grid on M5 and M6. The SRAM supply pins are on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Level
+     - Grid
+     - Share of the 3% IR-drop limit
+   * - Tile
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+     - 0.5%
+   * - Top
+     - M7 straps, M8 and M9 mesh, macro grid on M5 and M6
+     - 2.5%
+
+The drop at a tile's cells is the top's drop at the tile's pins plus the drop inside the tile, so the limit of 3% per
+rail is shared out between the levels. The drop inside the tile is small, about 0.2% (estimate), while the top's drop is
+set by the distance between feed points. The top is fed at points on its M9 straps under each modeled bump pad, on a
+pitch of about 50 um, and not along whole straps. Each SRAM is taken at 2.0 mW, 32 mW for the 16 (estimate, since the
+SRAM model carries no power figures).
+
+Idle standard-cell power must be at most 15% of full load and two active lanes at most 40%. The estimates from the
+design review are about 5% and about 31%.
+
+Clock tree
+----------
+
+The insertion delay of at most 595 ps and the skew of at most 100 ps hold from the ``clk`` port to every flop and SRAM
+clock pin of both levels. They are shared out as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Segment
+     - Insertion delay
+     - Skew
+   * - Top tree, ``clk`` port to the eight tile clock pins
+     - 300 ps
+     - 
+   * - Tile tree, clock pin to the tile's flops, root gate included
+     - 250 ps
+     - 50 ps
+   * - Tile pins and the top's sinks about the tiles' mean arrival
+     - 
+     - 50 ps
+   * - Margin
+     - 45 ps
+     - 
+   * - Limit
+     - 595 ps
+     - 100 ps
+
+The top tree runs from the west pin along the middle of the band and branches to the tiles' clock pins at the middle of
+their pin edges. The top delays its flops and the SRAM clock pins to the tiles' arrival at their flops, about 550 ps
+(estimate), so that a path between tile and top sees the skew of one tree.
+
+Sizes and budgets
+-----------------
+
+Stage budget
+~~~~~~~~~~~~
+
+At the slow corner (SS, 0.63 V, 100 C) a stage has about 1000 ps of logic and wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ps
+     - Basis
+   * - Period
+     - 1176
+     - 
+   * - Setup uncertainty
+     - −35
+     - Specification
+   * - OCV, 5% of the period
+     - −59
+     - Estimate
+   * - Clock to output of the launching flop
+     - −50
+     - Estimate
+   * - Setup of the capturing flop
+     - −30
+     - Estimate
+   * - Logic and wire
+     - about 1000
+     - 
+
+Hold is checked at SS and at FF with 8 ps of hold uncertainty.
+
+The multipliers take two stages. A 16 x 16 product needs Booth selection and a reduction tree of about 600 ps and a
+32-bit carry-propagate add of about 400 ps (estimates scaled from the 17-bit figure below). With the conjugation and the
+operand wires from the register file this is more than one stage, so E1 ends with the partial products reduced and E2
+completes the products.
+
+The demapper takes four stages. For 256-QAM the bit-by-bit recursion needs three dependent 17-bit absolute differences,
+about 1140 ps at SS, and the 8-bit saturation about 170 ps more (design review R7), against about 1000 ps. Parallel
+comparisons find the regions in M1 instead. The reliability product spans M2 and M3 like the multiplier products, with
+its final addition merged into the rounding and saturation of M3, and M4 is the LLR output register.
+
+The top's longest paths are estimated to fit one stage. The arbiter loop takes about 940 ps, the request path from a far
+tile to its bank about 975 ps and the SRAM read through the return mux about 800 ps (design review estimates).
+
+Latencies and depths
+~~~~~~~~~~~~~~~~~~~~
+
+A gather takes six cycles from address issue to register-file write (A, X, B, R, T and W), against the limit of 8. The
+two spare cycles are kept for wire pipelining in the band. A stage added in the band adds one cycle to the gather, one
+entry to each skid and one cycle to the LLR credit loop.
+
+The skid depth is the number of cycles from the arbiter's decision to the tile's hold, plus one. The stall is registered
+at the top and again at the tile's edge. The tile therefore holds two cycles after the decision, and the skid has three
+entries. The extra entry takes the request that was on the wire in the cycle of the decision.
+
+The LLR FIFO holds 20 beats. At full rate one beat is issued per cycle, and the credits must cover all beats between
+issue and the return of their credits. That loop is about 19 cycles (estimate from the pipeline table). It is made of
+the broadcast register, the 15 stages from D to M4, the collector and packer register, the FIFO output register and the
+credit return. Twenty beats keep full rate with one cycle to spare.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Level
+     - Planned cells
+     - First estimate by unit
+   * - ``vbp_tile``
+     - 22,000
+     - Multipliers and adders 9,000, register file 3,500, demapper 3,000, address generator 1,500, rounding 1,000,
+       control and pipeline 4,000
+   * - ``vbp_top``
+     - 17,000
+     - Bank slices 5,500, return crossbar 4,500, LLR output with its FIFO 4,000, arbiter, skids and slots 3,000,
+       sequencer 1,500, sample input 1,200, ring and configuration 600
+
+The top's units add up to about 20,000 cells, above the planned 17,000, because the design review added the ninth input
+of each bank mux, the LLR FIFO and its credits, the step counters and the gated configuration registers. Cells are
+counted at the first synthesis, ``RF_ENTRIES`` is then set to come nearest 22,000 cells per tile, and the planned sizes
+are corrected from the counts.
+
+The tile's area follows design review R8. Counted without the smallest (xp) cells, about 1,800 flops and 20,000 gates
+come to about 2,870 um² at synthesis, an average of about 0.13 um² per cell. Scan, clock tree and repair bring this to
+3,280 to 3,770 um² (estimates). A 78 x 78 um tile is 6,084 um². The range is then 54% to 62% of it, and its middle,
+about 3,525 um², is 58%. The final side is the square root of the expected final area divided by 0.58, where the
+expected final area is the first scan netlist's area grown by about 10 to 25% (estimate) for the clock tree and repair,
+rounded up to whole rows and sites.
+
+The top's outline follows from the tile:
+
+- width 4 x 78 + 3 x 10 + 2 x 12 = 366 um (tiles, channels and margins)
+- height 2 x 78 + 84 = 240 um (tile rows and band)
+
+The band is sized by the macros and their wiring rather than by cell area. The top's cells, about 2,600 um² at synthesis
+(estimate), take about a tenth of the band's 25,100 um² outside the macros. A change of the tile's side changes the
+outline by four times the change in width and twice in height.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets are the specification's external delays, measured from the mean clock arrival at the interface's port
+registers, so that the insertion delay neither adds to them nor takes from them. What is left of the period serves the
+path between pin and port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Interface
+     - External delay, input and output
+     - Left inside, before setup uncertainty
+   * - Sample input
+     - 530 ps
+     - 646 ps
+   * - LLR output
+     - 590 ps
+     - 586 ps
+   * - Operation queue
+     - 470 ps
+     - 706 ps
+   * - Configuration ring
+     - 4 ns of 10 ns
+     - 6 ns
+   * - Test
+     - 40% of the period (4 ns in ``shift``)
+     - 60% of the period
+
+Cell flavors
+~~~~~~~~~~~~
+
+LVT is the main flavor. SLVT goes only on paths that need it and is held to at most 25% of the cells of each level,
+which is about 5,500 cells in a tile and about 4,250 at the top.

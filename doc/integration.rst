@@ -1,0 +1,135 @@
+Integration
+===========
+
+Timpanogos-VBP is handed to the chip as one hard block, ``vbp_top``, with its eight lane tiles inside. The chip carries
+four of them. Each one takes operations from the modem's control processor, samples from the fronthaul deframer and
+configuration from the register ring, and it sends LLRs to the LDPC decoder. Its pins are on the west edge (clock,
+resets, sample input, ring and test inputs) and the east edge (LLR output, operation queue and scan outputs). The
+deframer is best placed to the west, and the decoder and the control processor to the east. The outline starts at 366 x
+240 um, and its final size follows the tile's, as described under Floorplan in the Architecture document.
+
+Clocks
+------
+
+The block needs two clocks. ``clk`` runs at 850 MHz in functional operation and at 100 MHz in scan shift. It is the
+clock of the deframer and the decoder as well, because both streams are synchronous to it. ``ring_clk`` runs at 100 MHz
+and may have any phase and frequency relation to ``clk``, since all crossings between them are synchronized inside the
+block. No port is on a divided clock.
+
+The block's insertion delay from its ``clk`` pin to every flop and SRAM clock pin is at most 595 ps, with at most 100 ps
+of skew. The LDPC decoder and the fronthaul deframer are built to the same figures, so the chip's clock tree must reach
+the three blocks' ``clk`` pins at the same time. The stream budgets then hold between the registers on both sides of
+each stream, because they are measured from the mean clock arrival at the port registers (Port budgets in the
+Architecture document).
+
+Resets
+------
+
+The two resets are active low and may be asserted at any time. The block releases each one through a synchronizer in its
+clock domain, and the chip needs no release timing. Each reset is released only while its clock runs, and ``clk`` must
+run while ``rst_n`` is low for the number of cycles given under Resets in the Interface document. The two resets are
+independent and may be released in either order. A ring write is accepted only once the ring node sees the core out of
+reset. Configuration software therefore reads ``STATUS`` bit 0 before it writes. The effect of each reset alone on the
+ports is given under Resets in the Interface document.
+
+Control processor and streams
+-----------------------------
+
+The control processor writes operations into the queue as described under Operations in the Interface document, and it
+uses ``opq_idle`` as described under Idle there. Software that needs a configuration write to apply to an operation
+waits for the write's acknowledge and then for ``opq_idle`` before it queues the operation.
+
+The fronthaul deframer drives the 128-bit sample stream described under Sample input. ``sin_tready`` is high only while
+a ``SAMPLE`` operation has armed the writer, so the control processor must arm it for the number of beats that the
+deframer will send. ``sin_tlast`` is not used.
+
+The LDPC decoder takes the 128-bit LLR stream described under LLR output. It may hold ``llr_tready`` low at any time,
+and no LLR is lost. At full rate the stream carries one beat of 16 LLRs per cycle, so the decoder must take a beat per
+cycle to keep ``DEMAP`` at full rate. ``llr_tkeep`` marks the valid bytes of the last beat of an operation, which is
+also the beat with ``llr_tlast``.
+
+Configuration ring
+------------------
+
+Each processor is one node of the chip's configuration ring and forwards every word one ``ring_clk`` cycle later. The
+ring must be closed back to its master, so that acknowledges and read data return. Every node in the chain, whether a
+processor or another block, must decrement the hop count of each header it forwards, as described under Configuration
+ring in the Interface document. To address a node, the master sends the number of nodes that lie between itself and that
+node.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Node after the master
+     - Hop count sent by the master
+   * - First processor
+     - 0
+   * - Second processor
+     - 1
+   * - Third processor
+     - 2
+   * - Fourth processor
+     - 3
+
+The table holds when the four processors are the first four nodes of the chain. Any other node placed ahead of a
+processor adds one to its hop count. A frame passes the four processors in four ``ring_clk`` cycles. A read of ``ID`` at
+each hop count finds the processors, which return 0x5642_0001.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, always on. Its supply pins are the M9 straps of the top. The chip must feed
+them at points under its bump pads. The block's IR-drop analysis models a pad on a pitch of about 50 um over the whole
+outline, and its figures hold only for a bump map at least that dense over the block.
+
+The block takes the specification's limit of 3% static drop per rail, of which 0.5% is the tiles' and 2.5% the top's,
+measured from the feed points. The drop in the package, the bumps and any chip metal above the block is the chip's. The
+power of the three loads (workload, idle and two active lanes) is handed over in the power summary, with the SRAM
+figures marked as estimates.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of each level under ``build/<level>/``, that is ``build/vbp_tile/`` and
+``build/vbp_top/``. ``make signoff`` rebuilds every level from a clean checkout to GDS and runs the sign-off of each
+level. The README states whether the run that the views come from has signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - View
+     - Levels
+     - Use
+   * - GDS
+     - Tile and top
+     - Layout merge. The top's GDS places the tile's eight times
+   * - LEF
+     - Tile and top
+     - Abstracts for floorplanning and routing
+   * - Liberty
+     - Tile and top, at SS, TT and FF
+     - Timing models of each level
+   * - Netlist
+     - Tile and top
+     - Final Verilog netlists with the scan chains stitched
+   * - SPEF
+     - Tile and top, per corner
+     - Parasitics for flat timing
+   * - SDC
+     - Tile and top, for ``func`` and ``shift``
+     - Constraints of each mode, written from ``constraints/``
+
+The top's Liberty times the tiles through the tile's Liberty, so it leaves out paths inside a tile. Flat timing reads
+both netlists and both sets of parasitics, the tile's under each tile instance.
+
+Test
+----
+
+Scan is full. The block has 16 chains from ``scan_in`` to ``scan_out``. Chains 0 to 14 are on ``clk`` and thread the 32
+chains of the tiles, and chain 15 holds the ring node's flops on ``ring_clk``. Both clocks shift at 100 MHz, and the
+chain lengths are estimated under Clocks, resets and modes in the Architecture document. ``scan_en`` opens all clock
+gates, and ``test_mode`` takes both resets straight from their pins. In functional operation the chip must hold
+``scan_en`` and ``test_mode`` low. The chains are stitched after placement, and their order is in each level's final
+netlist.
