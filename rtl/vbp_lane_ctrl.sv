@@ -1,5 +1,5 @@
 module vbp_lane_ctrl #(
-  parameter int RF_ENTRIES = 16
+  parameter int RF_ENTRIES = 8
 ) (
   input  logic                          clk,
   input  logic                          reset,
