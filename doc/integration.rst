@@ -132,4 +132,5 @@ chains of the tiles, and chain 15 holds the ring node's flops on ``ring_clk``. B
 chain lengths are estimated under Clocks, resets and modes in the Architecture document. ``scan_en`` opens all clock
 gates, and ``test_mode`` takes both resets straight from their pins. In functional operation the chip must hold
 ``scan_en`` and ``test_mode`` low. The chains are stitched after placement, and their order is in each level's final
-netlist.
+netlist. Until then the RTL threads tile *t*'s four chains in pairs onto top chains 2\ *t* and 2\ *t* + 1, so tile 7 still
+sits on chain 15, and the stitching step moves it.

@@ -126,8 +126,10 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-stage synchronizer in their own clock domain. The core
-stays in reset for 16 ``clk`` cycles after the synchronized release, so that the reset passes every register stage and every
-clock gate is open while it does. ``clk`` must run while ``rst_n`` is low for at least 4 cycles.
+stays in reset for 17 ``clk`` cycles after the synchronized release, so that the reset passes every register stage and every
+clock gate is open while it does. ``opq_ready`` first rises 21 cycles after ``rst_n`` rises. ``clk`` must run while
+``rst_n`` is low for at least 4 cycles. After a ring reset the node takes words from the third ``ring_clk`` edge after
+``ring_rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +155,8 @@ high can take a beat.
 Operations
 ----------
 
-An operation is taken when ``opq_valid`` and ``opq_ready`` are both high. The queue holds four operations. Operations
+An operation is taken when ``opq_valid`` and ``opq_ready`` are both high. The queue holds four operations, and a fifth
+can wait in the sequencer's operation register. Operations
 complete as if they ran one after another in queue order, with one exception: the sample writer runs beside later
 operations (see Ordering).
 
@@ -231,7 +234,8 @@ operations (see Ordering).
      - LLRs of round(M[*a*] · R[``rb`` + *k*]) with reliability from R[``ra`` + *k*], to the LLR stream
    * - 7
      - ``SAMPLE``
-     - No step. Arms the sample writer for *K* beats from word address ``base`` with bits 1:0 taken as 0
+     - No step. Arms the sample writer for *K* beats from word address ``base`` with bits 1:0 taken as 0.
+       ``WAIT`` and ``SAMPLE`` ignore ``mask``
 
 R is the lane's own register file and ACC its accumulator pair. M[*a*] is the 32-bit word at address *a* of the sample
 memory. ``rd``, ``ra`` and ``rb`` are register numbers, and every register number is taken modulo ``RF_ENTRIES`` after *k*
@@ -298,7 +302,8 @@ Addresses are 12 bits and wrap modulo 4096. The memory is interleaved on the low
    * - Linear
      - ``base`` + *n*\ ·\ ``stride``
    * - Modulo
-     - ``base`` + ((``MOD_OFFSET`` + *n*\ ·\ ``stride``) mod *L*), with *L* = ``MOD_LENGTH`` (0 reads as 4096)
+     - ``base`` + ((``MOD_OFFSET`` + *n*\ ·\ ``stride``) mod *L*), with *L* = ``MOD_LENGTH`` from 1 to 8191 (0 reads as
+       4096)
    * - Bit-reversed
      - ``base`` + *r*, where *r* is *n* with its low *w* bits reversed. *w* = ``stride``\ [3:0] from 3 to 12; other
        values read as 12
@@ -320,6 +325,9 @@ product is
 
 ``MAC`` adds *P*\ :sub:`I` and *P*\ :sub:`Q`, sign-extended, to the 40-bit accumulators ACC\ :sub:`I` and ACC\ :sub:`Q`,
 which wrap modulo 2\ :sup:`40`. Note that 128 full-scale products fit without wrapping.
+
+A conjugated −32768 is +32768 in the exact product. Steps of one operation run in order, so a step reads a register that
+an earlier step of the same operation wrote.
 
 round(*v*) takes a signed value *v* and the shift *s* selected by the operation's ``shift`` field (0 to 31). It divides *v*
 by 2\ :sup:`s`, rounds half to even and saturates to the range −32768 to 32767. ``MUL`` and ``DEMAP`` round *P*\ :sub:`I`
@@ -357,8 +365,8 @@ Sample input
 ``SAMPLE`` arms the sample writer with a start address and *K* beats. Beat *j* of the stream (counted from 0) is written
 as four words: word *i* of the beat to address (``base`` with bits 1:0 cleared) + 4\ *j* + *i*, which is one aligned group
 of four banks. ``sin_tready`` is high while the writer is armed, has beats left to take and has room in its four-beat FIFO.
-When the last beat is taken the writer is no longer armed. A ``SAMPLE`` that arrives while the writer is still busy waits in
-the sequencer until the writer is idle, and holds back the operations behind it.
+When the last beat is taken the writer is no longer armed. A ``SAMPLE`` that arrives while the writer is still armed waits in
+the sequencer until the last beat of the earlier stream is taken, and holds back the operations behind it.
 
 ``sin_tlast`` is taken with each beat and not used. The beat count alone ends a stream.
 
@@ -368,7 +376,7 @@ LLR output
 LLRs are sent in issue order: step by step, and within a step by ascending lane among the lanes in ``mask``, with the *m*
 LLRs of an element in the order b\ :sub:`0` to b\ :sub:`m−1`. In interleaved order with every lane in ``mask`` this is
 element order. Each LLR is one byte in two's complement. Bytes fill ``llr_tdata`` from byte 0 upward, and a beat may hold
-bytes of several steps. Only the last beat of a ``DEMAP`` can be partial: ``llr_tkeep`` then marks its lowest bytes and
+bytes of several steps. Bytes outside ``llr_tkeep`` are zero. Only the last beat of a ``DEMAP`` can be partial: ``llr_tkeep`` then marks its lowest bytes and
 ``llr_tlast`` is high on it. The next ``DEMAP`` starts a new beat.
 
 The block issues a ``DEMAP`` step only against room for its bytes in a 20-beat LLR FIFO. Back-pressure on ``llr_tready``
@@ -452,9 +460,11 @@ words 2 and 3 with the register's value. Only ``ID`` and ``STATUS`` can be read.
      - 0
      - Bits 11:0: modulo offset
 
-A written value applies to every operation taken from the queue after the write has landed. Software that needs a write to
-apply to a given operation waits for its acknowledge and then for ``opq_idle`` before it queues that operation. Writes
-reach every lane, including lanes whose clocks are gated.
+A written value applies to every operation taken from the queue after the write has landed. The acknowledge only says that
+the node accepted the write, so software that needs a write to apply to a given operation waits for ``opq_idle``, then
+reads ``STATUS`` until bit 1 is 0, and then queues that operation. Writes reach every lane, including lanes whose clocks are
+gated. Writes to read-only or unused addresses do not cross into the core. After a ring reset that ends inside a frame,
+or a gap inside a frame, the node drops words until the next idle cycle.
 
 Ordering and shared resources
 -----------------------------
@@ -474,7 +484,8 @@ Ordering and shared resources
      - The word ends with the data of the highest-numbered writing lane
    * - Sample writer and lanes on one bank
      - The writer takes its group of banks in a cycle when no lane requests any of them. After waiting 8 cycles, or with 3
-       beats queued, it reserves the group, and lanes that request those banks from the next cycle on wait for it
+       beats queued, it reserves the group. It is then served in the first cycle in which the reservation is seen, and
+       lanes that request those banks in that cycle are replayed. A reservation can so add one cycle to a step
    * - Sample writer and lanes on one word
      - The order is free unless a ``WAIT`` separates them. ``WAIT`` after ``SAMPLE`` holds later operations until the
        stream is written
@@ -492,16 +503,22 @@ Ordering and shared resources
 Idle
 ----
 
-``opq_idle`` is high when the queue is empty, no operation is in progress, no step is in flight, the sample writer is not
+``opq_idle`` is registered. It is high when the queue is empty, no operation is in progress, no step is in flight, the sample writer is not
 armed and its FIFO is empty, and the LLR FIFO and packer are empty. In reset it is low.
 
 Performance
 -----------
 
 A lane completes one step per cycle when no bank conflict or reservation stalls it, so ``MAC`` completes eight complex
-multiply-accumulates per cycle. A step whose lanes need *c* cycles on their busiest bank takes *c* cycles. A gather takes at
-most 8 cycles from address issue to register write. ``DEMAP`` issues one step every *m*/2 cycles and gives one full LLR beat
-per cycle with every lane in ``mask``.
+multiply-accumulates per cycle. A step whose lanes need *c* cycles on their busiest bank takes *c* cycles. A gather takes 6
+cycles from address issue to register write, within the limit of 8.
+
+A modulo-mode operation spends 12 extra cycles on its first step while the address generator reduces its offset and step
+modulo *L*, and the sequencer issues no step in that time. ``DEMAP`` issues one step every *m*/2 cycles (2 for symbol
+output), and a ``DEMAP`` starts only after the lanes have sent every LLR of the previous one. With every lane in ``mask``
+the 20-beat LLR FIFO sustains one beat per cycle for QPSK. At the higher orders a step's beats leave only after its last
+pair, which lengthens the credit loop, and the output sustains about 0.95, 0.86 and 0.80 beats per cycle for 16-QAM, 64-QAM
+and 256-QAM (0.95 for symbol output), as measured on the RTL.
 
 Test
 ----
@@ -512,7 +529,9 @@ and ``ring_rst_n`` straight from their ports, past the synchronizers. Chains are
 Lane tile
 ---------
 
-The tile ``vbp_tile`` is hardened once and placed eight times. Each port is registered inside the tile. A broadcast step
+The tile ``vbp_tile`` is hardened once and placed eight times. Each port except ``rsp_valid`` and ``rsp_data`` is
+registered inside the tile. The return is registered at the top, and the tile writes it into its register file in the
+next stage (W). A broadcast step
 enters the tile's decode stage, and a tile whose lane is in the operation's mask sends one request for the step to the band.
 Every lane that takes part in a step sends its request in the same cycle, and the step's returns reach those lanes in the
 same cycle.
@@ -545,7 +564,7 @@ same cycle.
      - in
      - 1
      - Opens the tile's root clock gate. Registered beside the gate, so it must be high in the cycle before each
-       ``op_valid`` in which the lane takes part, and stay high until the lane's last step has left the tile
+       ``op_valid`` in which the lane takes part. The tile keeps its own clock while it holds work
    * - ``op_valid``
      - in
      - 1
@@ -627,7 +646,9 @@ Stall protocol. ``arb_stall`` is registered at the top and again at the tile's e
 ``op_`` bus is its decode stage. In a cycle in which the tile's registered copy of the stall is high, the decode stage, the
 address stage and the request register keep their contents and ``req_valid`` is low in the next cycle, so a step is never
 requested twice or lost. The top drives ``op_valid`` high only in a cycle that follows one in which ``arb_stall`` was low,
-so no step arrives while the decode stage holds. The top keeps at most
-eight steps of a lane between the tile's request register and its return register. A tile accepts returns on consecutive
+so no step arrives while the decode stage holds. Steps arrive in order, starting at step 0. After step 0 of a
+modulo-mode operation the top keeps ``op_valid`` low for 12 cycles in which the pipeline advanced. The top keeps at most
+four steps of a lane from the cycle of its ``req_valid`` to the cycle of its ``rsp_valid``, and the tile can hold eight.
+While ``req_valid`` is low the request fields keep their values. A tile accepts returns on consecutive
 cycles in every operation. A ``DEMAP`` element that arrives before the demapper has finished the previous one waits in the
-tile, and every lane emits its pairs in the same cycles.
+tile. Lanes emit their pairs in the same cycles because a ``DEMAP`` starts only after the previous one's last pair.

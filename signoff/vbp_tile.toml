@@ -7,6 +7,10 @@ synth = "build/vbp_tile/synth.v"
 odb = "build/vbp_tile/final.odb"
 gds = "build/vbp_tile/final.gds"
 
+# the bench runs the whole top around the tile, so it needs the memory
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vbp_tile.func.sdc"]
@@ -20,3 +24,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# the band's wire and buffers between the top's registers and the tile's edge
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,31 @@
+vbp_top_JSON := design.json
+vbp_top_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(vbp_top_JSON))
+vbp_top_SDC := constraints/vbp_top.func.sdc
+vbp_top_UNITS := vbp_arbiter vbp_bank vbp_xbar_return vbp_sequencer vbp_sample_in vbp_llr_out vbp_ring vbp_config
+vbp_top_BLACKBOXES := vbp_tile
+
+# synthesis
+vbp_top_SYNTH_ARGS :=
+vbp_top_SYNTH_MACROS := $(SRAM_LIB)
+
+# floorplan: tiles in two rows of four against the north and south edges with 10 um channels and 12 um
+# at the ends, and a band of 84 um between the rows (4 x 82.62 + 3 x 10 + 2 x 12 by 2 x 82.62 + 84). The height
+# is rounded up to whole rows, so that the core reaches both edges and the north row stands on it.
+vbp_top_DIE := 0 0 384.48 249.48
+vbp_top_CORE := 0 0 384.48 249.48
+vbp_top_FLOORPLAN := flow/top_floorplan.py
+vbp_top_GRID := flow/top_grid.tcl
+vbp_top_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)
+vbp_top_VIEWS = $(TILE_LEF) $(TILE_LIBS)
+vbp_top_MACRO_LIBS = $(SRAM_LIB) $(BUILD)/vbp_tile/views/vbp_tile_$(1).lib
+vbp_top_SCAN_SKIP := [./]stage1(\[[0-9]+\])?\$$
+TILE_CHANNEL := 10
+SRAM_CHANNEL := 12
+MACRO_KEEPOUT := 2.0
+vbp_top_FLOORPLAN_ENV := TILE_CHANNEL=$(TILE_CHANNEL) SRAM_CHANNEL=$(SRAM_CHANNEL) MACRO_KEEPOUT=$(MACRO_KEEPOUT) TOP_PIN_LAYER=M4
+
+# placement
+vbp_top_DENSITY := 0.60
+vbp_top_LAYERS := M2-M7
+vbp_top_CLOCK_LAYERS := M4-M7
+vbp_top_UTILIZATION := 50.0
