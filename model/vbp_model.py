@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-RF_ENTRIES = 16
+RF_ENTRIES = 8
 LANES = 8
 BANKS = 16
 MEMORY_WORDS = 4096

@@ -165,12 +165,13 @@ module vbp_tb;
                opq_data, opq_idle, sin_tvalid, sin_tready, llr_tvalid, llr_tready, llr_tdata, llr_tkeep, llr_tlast);
     if (!rst_n) fall_edges++;
     else if (rise_edges >= 0) rise_edges++;
-    in_reset = (!rst_n && fall_edges >= 3) || (rst_n && rise_edges >= 0 && rise_edges <= 16);
+    in_reset = (!rst_n && fall_edges >= 3) || (rst_n && rise_edges >= 0 && rise_edges <= (test_mode ? 14 : 16));
     if (rst_n && rise_edges == 17) release_cycle = cycle;
 
     // nothing is taken or sent in reset
     // Ports are checked from the third edge after rst_n falls and through the sixteenth edge after it rises,
-    // because the interface allows two edges to react and keeps the core in reset for 2 + 16 cycles.
+    // because the interface allows two edges to react and keeps the core in reset for 2 + 16 cycles. In test
+    // mode the release skips the two synchronizer stages.
     if (in_reset) begin
       if (opq_ready) fail("opq_ready high while the core is in reset");
       if (sin_tready) fail("sin_tready high while the core is in reset");
@@ -670,6 +671,9 @@ module vbp_tb;
       ready_low_cycles = a;
     end else if (key == "gap") begin
       count = $sscanf(line, "%s %d", key, gap_percent);
+    end else if (key == "testmode") begin
+      count = $sscanf(line, "%s %d", key, a);
+      test_mode = 1'(a);
     end else if (key == "timed") begin
       count = $sscanf(line, "%s %d %h %d", key, a, word, b);
       wait_idle();
