@@ -13,7 +13,8 @@ include flow/vbp_top.mk
 $(shell mkdir -p $(BUILD)/vbp_tile/logs $(BUILD)/vbp_top/logs)
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place ci-flow FORCE
-.PHONY: ci ci-function ci-model ci-checks model cases
+.PHONY: ci ci-function ci-model ci-checks model cases pictures
+PYTHON_EXE ?= /opt/eda/bin/python3
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -114,6 +115,13 @@ ci-checks: ci-flow
 
 model:
 	$(MAKE) -C model model
+
+# small layout pictures for the run records, cells coloured by unit
+pictures: $(BUILD)/vbp_tile/3_place.png $(BUILD)/vbp_top/3_place.png
+
+$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/picture.py flow/write_def.tcl
+	ODB=$< DEF=$(@:.png=.def) $(OPENROAD) flow/write_def.tcl > $(@D)/logs/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(@:.png=.def) $@ $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF) >> $(@D)/logs/picture.log
 
 cases:
 	python3 model/vbp_model.py --self-test

@@ -18,3 +18,127 @@ record says otherwise. Each run has a record in this folder.
      - Overflow
      - DRC
      - Area (um²)
+   * - tile-r01
+     - working tree
+     - vbp_tile
+     - placement, 78 um
+     - -4.0
+     - -0.011
+     - not run
+     - not run
+     - not run
+     - 3,684 (64.3%)
+   * - tile-r02
+     - working tree
+     - vbp_tile
+     - placement, 87 um
+     - +84.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,517 (49%)
+   * - tile-r03
+     - working tree
+     - vbp_tile
+     - placement, pins on tracks
+     - +120.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,545 (49%)
+   * - tile-r04
+     - working tree
+     - vbp_tile
+     - placement
+     - +103.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,549 (49%)
+   * - tile-r05
+     - working tree
+     - vbp_tile
+     - placement, tie fan-out repaired
+     - +99.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,553 (49%)
+   * - tile-r06
+     - working tree
+     - vbp_tile
+     - placement, RF_ENTRIES 8
+     - +90.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,307 (46.0%)
+   * - tile-r07
+     - working tree
+     - vbp_tile
+     - placement, supplies checked
+     - +90.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,307 (46.0%)
+   * - tile-r08
+     - 8e01931
+     - vbp_tile
+     - placement, 82.62 um
+     - +113.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,304 (51.0%)
+   * - top-r01
+     - working tree
+     - vbp_top
+     - placement, 402 x 258.12 um
+     - +61.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,646 cells only
+   * - top-r02
+     - working tree
+     - vbp_top
+     - placement, tie fan-out repaired
+     - +67.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,651 cells only
+   * - top-r03
+     - working tree
+     - vbp_top
+     - placement, supplies checked
+     - +43.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,627 cells only
+   * - top-r04
+     - 8e01931
+     - vbp_top
+     - placement, 384.48 x 249.48 um
+     - +33.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 66,056 with macros
+
+Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their
+netlists are not kept. Hold, overflow and DRC count come from later stages (clock tree, routing), which have not been run.
+Area is the placed standard-cell area with the utilization of the free core where the record gives it.

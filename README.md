@@ -1,0 +1,69 @@
+# Timpanogos-VBP
+
+Timpanogos-VBP is the vector baseband processor of a 5G base-station modem chip, hardened on ASAP7 at 850 MHz. It runs
+uplink channel estimation, equalization and max-log soft demapping on 16-bit complex samples under 64-bit vector
+operations. Eight lane tiles (`vbp_tile`, hardened once and placed eight times) sit under the top `vbp_top`, which holds
+a 16-bank sample memory of `fakeram7_256x32` SRAMs with its conflict arbiter and crossbars, the operation sequencer, a
+128-bit AXI4-Stream sample input, a 128-bit AXI4-Stream LLR output and a configuration ring node on its own 100 MHz clock.
+
+![vbp_top placed, cells by unit](runs/top-r04-place.png)
+
+The design is placed at both levels and is not signed off. Clock trees, routing, GDS and the full sign-off run are the
+next stage.
+
+## Targets
+
+Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless the row says otherwise.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock | 850 MHz (1176 ps) | placed WNS +113.8 ps (tile), +33.4 ps (top), ideal clocks | runs/tile-r08, runs/top-r04 | 8e01931 |
+| Complex multiply-accumulates a cycle | 8 | 8.000 (`FIGURE cmac_per_cycle`, bench run test=workload) | signoff bench | 15c11ab |
+| Cells a tile | 22,000 (estimate) | 24,881 at first synthesis with RF_ENTRIES 8 | runs/tile-r06 | 2918e4c |
+| Cells of the top | 17,000 (estimate) | 39,868 at first synthesis, 34,946 now (open) | runs/top-r01 | 8e01931 |
+| Tile utilization | 58% at the end | 51.0% at placement, with 12% growth still to come | runs/tile-r08 | 8e01931 |
+| Channels between tiles | at most 12 um | 10 um by floorplan | runs/top-r04 | 8e01931 |
+| Gather latency | at most 8 cycles | 6 cycles by the pipeline | not measured by a run | |
+| Insertion delay and skew | 595 ps, 100 ps | not measured (no clock tree yet) | | |
+| SLVT share | at most 25% | 0% (LVT only) at placement | runs/tile-r08, runs/top-r04 | 8e01931 |
+| Flops behind clock gates | at least 92% | not measured by the project's script yet | | |
+| Static IR drop | 0.5% tile, 2.5% top | not run | | |
+| Idle and two-lane power | 15% and 40% of full load | not run | | |
+| Sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants and `--early` | | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | The self-checking top-level testbench and its list of failing runs (`tb/pending`) |
+| `model/` | The bit-exact reference model, its vector generator and two Murphi models of the arbiter |
+| `tests/cases/` | Vectors written by `model/gen_cases.py` (generated, not edited by hand) |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | Synthesis, floorplan, power grid, scan and placement stages, with their settings by level |
+| `scripts/` | The floorplan and scan target check |
+| `signoff/` | Sign-off configurations and the locked limits |
+| `doc/` | Architecture, interface, integration notes, design review and model checking |
+| `runs/` | The run table and a record of each deciding run |
+
+## Tools
+
+The project needs the `signoff` command, which is the project's sign-off, and OpenROAD, Yosys (with `read_slang`),
+Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `make model` also needs Rumur
+(Debian package `rumur`).
+
+## Use
+
+The test command, which CI runs:
+
+    make -j3 ci
+
+It runs `signoff run --only lock,design,bench,mutants` at the top and `--only lock,design,bench` at the tile, the model's
+self-test with a check that the committed vectors are what the generator gives, the tile's flow through global
+placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), the floorplan and scan check (`scripts/check_floorplan.py`, also shown to fail on an unplaced
+database), and `signoff run --early` on both levels.
+
+Other targets: `make tile-place`, `make tile-views` (the tile's LEF and Liberty, estimates from the placed tile),
+`make top-place`, `make pictures`, `make cases` (regenerates the vectors) and `make model` (the Murphi models, outside
+CI). Stages rerun when the content of their inputs changes.
