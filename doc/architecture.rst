@@ -545,10 +545,15 @@ about 3,525 um², is 58%. The final side is the square root of the expected fina
 expected final area is the first scan netlist's area grown by about 10 to 25% (estimate) for the clock tree and repair,
 rounded up to whole rows and sites.
 
+The first scan netlist with ``RF_ENTRIES`` 8 holds 3,335 um² of cells. With 12% growth a core of 6,440 um² ends at
+58%, so the tile is 82.62 um square (a core of 298 rows of 80.46 um inside a 1.08 um margin). Tile run 8 records it.
+
 The top's outline follows from the tile:
 
 - width 4 x 78 + 3 x 10 + 2 x 12 = 366 um (tiles, channels and margins)
 - height 2 x 78 + 84 = 240 um (tile rows and band)
+
+With the 82.62 um tile this gives 384.48 x 249.48 um (1.54:1), the height rounded up to whole rows (top run 4).
 
 The band is sized by the macros and their wiring rather than by cell area. The top's cells, about 2,600 um² at synthesis
 (estimate), take about a tenth of the band's 25,100 um² outside the macros. A change of the tile's side changes the
@@ -583,6 +588,14 @@ path between pin and port register.
    * - Test
      - 40% of the period (4 ns in ``shift``)
      - 60% of the period
+
+The tile's ports are registered on both sides of the band, so their budget is the band's wire and buffer delay. The
+longest route runs from the sequencer's broadcast register and the LLR output at the band's east end to the pin groups
+of the west tiles, about 370 um along the band and 42 um from the center line to the tile edge, about 410 um. A chain of
+LVT buffers (BUFx12f every 60 to 100 um) costs 0.63 ps/um at SS with the 5% late derate, so the route takes about
+258 ps. With about 130 ps for the launching register into its first segment and 26 ps for the branches to eight tiles
+the budget is 414 ps, rounded up to 450 ps for every tile input and output (38% of the period). About 690 ps is then left
+for each path from a tile pin to its register. These budgets stand in the tile's sign-off configuration.
 
 Cell flavors
 ~~~~~~~~~~~~

@@ -6,8 +6,9 @@ specification's requirements and the plan. Each fault was reported with a case t
 step by step, and the plan was then fixed. The Architecture document is the fixed plan. Findings R1 to R8 are serious
 and R9 to R17 minor.
 
-The last column names the test or run that covers each finding and says whether it exists yet. Bench runs are named by
-their ``test`` plusarg. None of these covers has been run at this revision, and none is claimed to pass.
+The last column names the test or run that covers each finding. Bench runs are named by their ``test`` plusarg, and
+every one of them passes on the RTL with ``RF_ENTRIES`` 8 (sign-off's bench check, commit 15c11ab). Covers that need the
+clock tree, routing or scripts not yet written are marked as not run.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ their ``test`` plusarg. None of these covers has been run at this revision, and 
      - serious
      - A ``DEMAP`` step is issued only against credits for its bytes in a 20-beat LLR FIFO.
      - ``test=demap``, with ``llr_tready`` low for hundreds of cycles and with random back-pressure, at every order,
-       counting all LLRs. Not yet run.
+       counting all LLRs.
    * - R2
      - An eight-lane ``LOAD`` into r3 is followed at once by an operation with mask 0x03. Lanes 2 to 7 lose their
        clock with up to 14 steps in flight, their returns meet an unclocked T register, and the frozen steps resume
@@ -34,7 +35,7 @@ their ``test`` plusarg. None of these covers has been run at this revision, and 
      - The sequencer counts steps in flight per lane. A root gate is open while its lane is in the mask, has steps in
        flight or is in reset.
      - ``test=masks``, with mask changes right after loads, multiply-accumulates and demaps, then an eight-lane
-       operation that checks all lanes. Not yet run.
+       operation that checks all lanes.
    * - R3
      - With lanes 2 to 7 gated, a ring write to ``MOD_LENGTH`` reaches lanes 0 and 1 only, and a later eight-lane
        modulo ``LOAD`` uses two lengths. A core reset in the same state clears nothing behind the closed gates, so stale
@@ -43,7 +44,7 @@ their ``test`` plusarg. None of these covers has been run at this revision, and 
      - The tile's configuration registers have a separate gate, opened by the write strobe, ahead of the root gate.
        Reset opens all gates and is held for 16 cycles.
      - ``test=masks`` (configuration write with lanes off, then an eight-lane operation) and ``test=resets`` (core reset
-       with lanes gated, then an access in the first cycle after it). Not yet run.
+       with lanes gated, then an access in the first cycle after it).
    * - R4
      - A ``MUL`` writes its rounded results to memory at E5, nine cycles after its loads. A gather of the same words
        issues at once, because only register writes are scoreboarded, and reads the old data. From step 10 on, the lane
@@ -51,7 +52,6 @@ their ``test`` plusarg. None of these covers has been run at this revision, and 
      - serious
      - Results go only to the register file or the demapper. Memory is written only by ``STORE``, which requests at A.
      - ``test=conflicts``, with a ``MUL``, a ``STORE`` and a gather of the same words back to back, against the model.
-       Not yet run.
    * - R5
      - Blocked order is applied to bit-reversed mode alone. After a bit-reversed load, lane 1 holds element 8 at step 0
        where a linear load puts element 1, so 56 of 64 products pair the wrong elements. No pair of modes gives FFT
@@ -60,83 +60,82 @@ their ``test`` plusarg. None of these covers has been run at this revision, and 
      - Element order, interleaved or blocked, is a field of each operation in all modes. A reorder is a bit-reversed
        ``LOAD`` and a linear ``STORE``, both blocked.
      - ``test=modes``, with FFT reordering for N = 64, 128 and 4096 against the model and no replays in blocked linear
-       and bit-reversed steps. Not yet run.
+       and bit-reversed steps.
    * - R6
      - Two 16-QAM elements 6 dB apart after equalization need LLRs of 1 and 4 for the amplitude bit. Scaling the
        symbol onto one fixed threshold set flips the second bit or loses the difference.
      - serious
      - The demapper works on the unit-scale symbol with fixed thresholds and multiplies two metrics per cycle by a
        per-element reliability.
-     - ``test=demap``, with the reliability varying per element at each order, bit-exact against the model. Not yet
-       run.
+     - ``test=demap``, with the reliability varying per element at each order, bit-exact against the model.
    * - R7
      - The 256-QAM recursion needs three dependent 17-bit absolute differences, about 1140 ps at SS, and saturation
        about 170 ps more, against about 1000 ps of usable stage.
      - serious
      - Regions are found by parallel comparisons, and the demapper spans four stages (M1 to M4).
-     - Placed timing of the tile at SS, with the demapper's worst paths in the run record in runs/. Planned, it is a
-       stage of the flow.
+     - Placed timing of the tile at SS (tile runs 6 and 8 in runs/). The demapper's worst path kept 133 ps of slack in
+       run 6. Routed timing is not run yet.
    * - R8
      - A 68 um tile of about 1,800 flops and 20,000 gates needs about 2,870 um² at synthesis and 3,280 to 3,770 um²
        after scan, clock tree and repair, which is 71% to 82% of 68 x 68 um against the 58% target.
      - serious
      - The tile starts at 78 x 78 um and is sized from the first scan netlist. The top starts at 366 x 240 um.
-     - Cell count and area of the first synthesis, and the utilization script on the placed tile. Planned, the
-       synthesis is not yet run and the script is later work.
+     - The first synthesis (tile run 1: 27,797 cells and 3,006 flops, above the review's estimate) and the floorplan
+       check on the placed tile (tile run 8: 51.0% at placement, so 58% after the expected growth, at 82.62 um).
    * - R9
      - The sequencer, configuration and ring registers of the top were ungated, which leaves 80% to 84% of the top's
        flops behind gates against 92%.
      - minor
      - Configuration registers are gated by write enable and the sequencer's operation registers by issue. Each level
        is held to 92%.
-     - The gated-flop script at each level. Planned, the script is later work.
+     - The gated-flop script at each level. Not written yet.
    * - R10
      - A tile's own drop is about 0.2%, while the top, fed from bumps 50 um apart, drops about 2 to 2.5%. The
        plan's split of the 3% did not follow these figures.
      - minor
      - 0.5% goes to the tile and 2.5% to the top, with feed points on the M9 straps under each bump pad.
-     - Sign-off's ``ir`` check at both levels. Planned, it needs the routed layouts.
+     - Sign-off's ``ir`` check at both levels. Not run yet, it needs the routed layouts.
    * - R11
      - A skid of two entries covers one register each way. A stage added in the band puts one more request in flight,
        and the third request overwrites an entry.
      - minor
      - The skid depth is the number of cycles from the arbiter's decision to the tile's hold, plus one (three entries).
-     - The Murphi pipeline model (``make model``) and ``test=conflicts`` with all lanes on one bank. The model is
-       planned and the bench run is not yet run.
+     - The Murphi pipeline model (``make model``), which holds with three entries and fails with two, and
+       ``test=conflicts`` with all lanes on one bank.
    * - R12
      - Lanes 0 and 4 of a ``DEMAP`` step meet on one bank. Lane 4's data arrives a cycle after the others', while the
        LLR collector and the scoreboard expect whole steps.
      - minor
      - A step's returns go to all tiles in the same cycle, once its last lane is granted.
      - ``test=conflicts`` and ``test=sample``, with conflicts and reservations during multiply-accumulates and demaps.
-       Not yet run.
    * - R13
      - For the 16-QAM sign bit at y = 3, max-log gives 8(y − 1) = 16 and the usual recursion 4y = 12, so the two
        definitions in the plan disagree.
      - minor
      - The demapper gives exact max-log LLRs by region, as defined by the reference model.
-     - The reference model's self-test at every region boundary of every order. Planned, the model is not yet written.
+     - The reference model's self-test at every region boundary of every order (``python3 model/vbp_model.py
+       --self-test``, run by ``make ci``).
    * - R14
      - A ``SAMPLE`` stream has no way into the banks, because the bank mux has inputs for the eight lanes only.
      - minor
      - Each bank mux is 9:1, with the sample writer as the ninth input.
-     - ``test=sample``, with the stream written while lanes load and store. Not yet run.
+     - ``test=sample``, with the stream written while lanes load and store.
    * - R15
      - A two-lane 64-QAM ``DEMAP`` step gives 12 LLRs, and the last beat of the operation cannot mark its valid bytes.
      - minor
      - LLRs are packed across steps, and ``llr_tkeep`` marks the bytes of the last beat.
-     - ``test=demap``, with masks and lengths that leave a partial last beat. Not yet run.
+     - ``test=demap``, with masks and lengths that leave a partial last beat.
    * - R16
      - A ring write is accepted just before a core reset and lands in the core after the reset has ended.
      - minor
      - The ring domain sees the core reset through a separate synchronizer and drops a write that is still crossing.
-     - ``test=resets``, with a ring write at the moment of a core reset. Not yet run.
+     - ``test=resets``, with a ring write at the moment of a core reset.
    * - R17
      - A ``LOAD`` meets bank conflicts and a dependent ``MAC`` follows. Latency counters that run through stall cycles
        release the ``MAC`` before its data is written.
      - minor
      - The counters count only cycles in which the pipeline advanced.
-     - ``test=conflicts``, with a conflicted load followed by a dependent multiply-accumulate. Not yet run.
+     - ``test=conflicts``, with a conflicted load followed by a dependent multiply-accumulate.
 
 The review also worked through the eight multiply-accumulates per cycle, the six-cycle gather, grant order and merged
 reads, accumulator headroom, the arbiter loop and the far-bank request path, the SRAM read through the return mux, port
