@@ -10,6 +10,7 @@ TILE_LEF := $(BUILD)/vbp_tile/views/vbp_tile.lef
 TILE_LIBS := $(foreach corner,SS TT FF,$(BUILD)/vbp_tile/views/vbp_tile_$(corner).lib)
 include flow/vbp_tile.mk
 include flow/vbp_top.mk
+include scripts/checks.mk
 $(shell mkdir -p $(BUILD)/vbp_tile/logs $(BUILD)/vbp_top/logs)
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place ci-flow FORCE

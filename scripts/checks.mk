@@ -1,0 +1,1 @@
+# the project's own checks of targets that sign-off does not measure
