@@ -649,6 +649,11 @@ requested twice or lost. The top drives ``op_valid`` high only in a cycle that f
 so no step arrives while the decode stage holds. Steps arrive in order, starting at step 0. After step 0 of a
 modulo-mode operation the top keeps ``op_valid`` low for 12 cycles in which the pipeline advanced. The top keeps at most
 four steps of a lane from the cycle of its ``req_valid`` to the cycle of its ``rsp_valid``, and the tile can hold eight.
-While ``req_valid`` is low the request fields keep their values. A tile accepts returns on consecutive
+While ``req_valid`` is low the request fields keep their values.
+
+The band raises ``arb_stall`` in the cycle after every cycle that leaves a lane of the step pending, so a step that needs
+*c* cycles in its slot holds the stall for *c* − 1 cycles. ``rsp_valid`` comes two cycles after the step's last grant, so
+a conflict-free request returns three cycles after it enters its slot. A step without memory access takes one slot cycle.
+Every step is all reads or all writes, and writes never merge: lanes writing one word are served in ascending order. A tile accepts returns on consecutive
 cycles in every operation. A ``DEMAP`` element that arrives before the demapper has finished the previous one waits in the
 tile. Lanes emit their pairs in the same cycles because a ``DEMAP`` starts only after the previous one's last pair.
