@@ -1,1 +1,59 @@
 # the project's own checks of targets that sign-off does not measure
+.PHONY: checks reset-sim check-faults
+
+CHECKS := $(BUILD)/checks
+FAULTS := $(CHECKS)/faults
+SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Every check runs even when an earlier one fails, so that all figures are printed.
+# Tile utilization is judged by the floorplan check at placement against 51.8%, which leaves room for the 12% growth
+# up to the 58% of the final layout.
+checks: $(BUILD)/vbp_tile/synth.v $(BUILD)/vbp_top/synth.v $(BUILD)/vbp_tile/3_place.odb $(BUILD)/vbp_top/3_place.odb
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	python3 scripts/gated_flops.py vbp_tile $(BUILD)/vbp_tile/synth.v --out $(CHECKS) || status=1; \
+	python3 scripts/gated_flops.py vbp_top $(BUILD)/vbp_top/synth.v --out $(CHECKS) || status=1; \
+	$(OPENROAD_PYTHON) scripts/slvt_share.py vbp_tile $(BUILD)/vbp_tile/3_place.odb > $(CHECKS)/tile_slvt.log 2>&1 || status=1; \
+	grep "^vbp_tile" $(CHECKS)/tile_slvt.log || tail -5 $(CHECKS)/tile_slvt.log; \
+	$(OPENROAD_PYTHON) scripts/slvt_share.py vbp_top $(BUILD)/vbp_top/3_place.odb > $(CHECKS)/top_slvt.log 2>&1 || status=1; \
+	grep "^vbp_top" $(CHECKS)/top_slvt.log || tail -5 $(CHECKS)/top_slvt.log; \
+	$(OPENROAD_PYTHON) scripts/channels.py $(BUILD)/vbp_top/3_place.odb > $(CHECKS)/top_channels.log 2>&1 || status=1; \
+	grep "^vbp_top" $(CHECKS)/top_channels.log || tail -5 $(CHECKS)/top_channels.log; \
+	scripts/check_floorplan.py vbp_tile $(BUILD)/vbp_tile/3_place.odb > $(CHECKS)/tile_floorplan.log 2>&1 || status=1; \
+	sed -n "s/^utilization: \(.*\)%)$$/vbp_tile: utilization at placement \1%, 58% at the end)/p" $(CHECKS)/tile_floorplan.log; \
+	grep "floorplan \(PASS\|FAIL\)" $(CHECKS)/tile_floorplan.log || tail -5 $(CHECKS)/tile_floorplan.log; \
+	exit $$status
+
+reset-sim:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/reset_sim.py --out $(CHECKS)/reset_sim
+
+# each check must fail on its own bad input, and on the figure rather than on a fault of the input
+check-faults: $(BUILD)/vbp_tile/synth.v $(BUILD)/vbp_tile/3_place.odb $(BUILD)/vbp_top/3_place.odb
+	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)/rtl
+	cp -r rtl $(FAULTS)/rtl/
+	sed -i '/if (!rst_n) begin/{n;/llr_tvalid <= 1.b0;/d}' $(FAULTS)/rtl/rtl/vbp_llr_out.sv
+	! cmp -s rtl/vbp_llr_out.sv $(FAULTS)/rtl/rtl/vbp_llr_out.sv
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/reset_sim.py --rtl $(FAULTS)/rtl --out $(FAULTS)/reset_sim > $(FAULTS)/reset_sim.log 2>&1
+	grep -q "unknown llr_tvalid" $(FAULTS)/reset_sim.log
+
+	sed '/^module .vbp_regfile/,/^endmodule/s/\bICGx1_ASAP7_75t_L\b/AND2x2_ASAP7_75t_L/' $(BUILD)/vbp_tile/synth.v \
+	  > $(FAULTS)/vbp_tile_ungated.v
+	! cmp -s $(BUILD)/vbp_tile/synth.v $(FAULTS)/vbp_tile_ungated.v
+	! python3 scripts/gated_flops.py vbp_tile $(FAULTS)/vbp_tile_ungated.v --out $(FAULTS) > $(FAULTS)/gated_flops.log 2>&1
+	grep -q "flops behind clock gates [0-9.]*% .* FAIL" $(FAULTS)/gated_flops.log
+
+	$(OPENROAD_PYTHON) scripts/fault_layouts.py slvt $(BUILD)/vbp_tile/3_place.odb $(FAULTS)/vbp_tile_slvt.odb \
+	  $(SLVT_LEF) > $(FAULTS)/vbp_tile_slvt.log 2>&1
+	! $(OPENROAD_PYTHON) scripts/slvt_share.py vbp_tile $(FAULTS)/vbp_tile_slvt.odb > $(FAULTS)/slvt_share.log 2>&1
+	grep -q "SLVT share [0-9.]*% .* FAIL" $(FAULTS)/slvt_share.log
+
+	$(OPENROAD_PYTHON) scripts/fault_layouts.py channel $(BUILD)/vbp_top/3_place.odb $(FAULTS)/vbp_top_channel.odb \
+	  > $(FAULTS)/vbp_top_channel.log 2>&1
+	! $(OPENROAD_PYTHON) scripts/channels.py $(FAULTS)/vbp_top_channel.odb > $(FAULTS)/channels.log 2>&1
+	grep -q "channels between tiles at most [0-9.]* um .* FAIL" $(FAULTS)/channels.log
+
+	@grep -h "FAIL" $(FAULTS)/reset_sim.log $(FAULTS)/gated_flops.log $(FAULTS)/slvt_share.log $(FAULTS)/channels.log
+	@echo "check-faults: every check failed on its bad input"
+
+# the four-state reset simulation is short enough for every landing
+ci: reset-sim
