@@ -22,11 +22,11 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 | Cells a tile | 22,000 (estimate) | 24,881 at first synthesis with RF_ENTRIES 8 | runs/tile-r06 | 2918e4c |
 | Cells of the top | 17,000 (estimate) | 39,868 at first synthesis, 34,946 now (open) | runs/top-r01 | 8e01931 |
 | Tile utilization | 58% at the end | 51.0% at placement, with 12% growth still to come | runs/tile-r08 | 8e01931 |
-| Channels between tiles | at most 12 um | 10 um by floorplan | runs/top-r04 | 8e01931 |
+| Channels between tiles | at most 12 um | 10.02 um at most (`make checks`) | runs/top-r04 | 8586c15 |
 | Gather latency | at most 8 cycles | 6 cycles by the pipeline | not measured by a run | |
 | Insertion delay and skew | 595 ps, 100 ps | not measured (no clock tree yet) | | |
-| SLVT share | at most 25% | 0% (LVT only) at placement | runs/tile-r08, runs/top-r04 | 8e01931 |
-| Flops behind clock gates | at least 92% | not measured by the project's script yet | | |
+| SLVT share | at most 25% | 0% at placement at both levels (`make checks`) | runs/tile-r08, runs/top-r04 | 8586c15 |
+| Flops behind clock gates | at least 92% | 99.9% (tile), 97.6% (top) in the synthesized netlists (`make checks`) | runs/tile-r08, runs/top-r04 | 8586c15 |
 | Static IR drop | 0.5% tile, 2.5% top | not run | | |
 | Idle and two-lane power | 15% and 40% of full load | not run | | |
 | Sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants and `--early` | | |
@@ -62,8 +62,10 @@ It runs `signoff run --only lock,design,bench,mutants` at the top and `--only lo
 self-test with a check that the committed vectors are what the generator gives, the tile's flow through global
 placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check (`scripts/check_floorplan.py`, also shown to fail on an unplaced
-database), and `signoff run --early` on both levels.
+database), `signoff run --early` on both levels, and a four-state reset simulation of the top in Icarus in which no
+control output may be unknown after reset.
 
 Other targets: `make tile-place`, `make tile-views` (the tile's LEF and Liberty, estimates from the placed tile),
-`make top-place`, `make pictures`, `make cases` (regenerates the vectors) and `make model` (the Murphi models, outside
-CI). Stages rerun when the content of their inputs changes.
+`make top-place`, `make pictures`, `make checks` (gated flops, SLVT share, channels and tile utilization against the
+specification's limits), `make check-faults` (each of those checks failing on a bad input), `make cases` (regenerates
+the vectors) and `make model` (the Murphi models, outside CI). Stages rerun when the content of their inputs changes.
