@@ -1,19 +1,25 @@
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 THREADS := 4
+BACKEND_THREADS := 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
+OPENROAD_BACKEND := openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 STAMP := python3 flow/stamp.py
 
 include flow/kit.mk
 TILE_LEF := $(BUILD)/vbp_tile/views/vbp_tile.lef
 TILE_LIBS := $(foreach corner,SS TT FF,$(BUILD)/vbp_tile/views/vbp_tile_$(corner).lib)
+# views from the routed tile with its extracted parasitics; TILE_VIEWS_FROM=3_place gives estimates from the placed tile
+TILE_VIEWS_FROM := final
+TILE_VIEWS_SOURCE := $(BUILD)/vbp_tile/$(TILE_VIEWS_FROM).odb $(if $(filter final,$(TILE_VIEWS_FROM)),$(BUILD)/vbp_tile/final.spef)
 include flow/vbp_tile.mk
 include flow/vbp_top.mk
 include scripts/checks.mk
 $(shell mkdir -p $(BUILD)/vbp_tile/logs $(BUILD)/vbp_top/logs)
 
-.PHONY: all tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place ci-flow FORCE
+.PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views top-synth top-floorplan top-place
+.PHONY: ci-flow scan-shift FORCE
 .PHONY: ci ci-function ci-model ci-checks model cases pictures
 PYTHON_EXE ?= /opt/eda/bin/python3
 .SECONDARY:
@@ -24,6 +30,9 @@ all: top-place
 tile-synth: $(BUILD)/vbp_tile/synth.v
 tile-floorplan: $(BUILD)/vbp_tile/2_floorplan.odb
 tile-place: $(BUILD)/vbp_tile/3_place.odb
+tile-cts: $(BUILD)/vbp_tile/4_cts.odb
+tile-route: $(BUILD)/vbp_tile/5_route.odb
+tile-final: $(BUILD)/vbp_tile/final.gds
 tile-views: $(TILE_LEF) $(TILE_LIBS)
 top-synth: $(BUILD)/vbp_top/synth.v
 top-floorplan: $(BUILD)/vbp_top/2_floorplan.odb
@@ -41,9 +50,19 @@ floorplan_env = DIE_AREA='$($(1)_DIE)' CORE_AREA='$($(1)_CORE)' GRID=$($(1)_GRID
   TAP_CELL=$(TAP_CELL) TAP_DISTANCE=25 MACRO_ROW_HALO=2 $($(1)_FLOORPLAN_ENV)
 place_env = TEST_PORTS='scan_en test_mode' TIE_PORTS='$(TIE_PORTS)' PLACE_DENSITY=$($(1)_DENSITY) SIGNAL_LAYERS=$($(1)_LAYERS) \
   CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) DONT_USE='$(DONT_USE)'
+corners_env = LIBS= LIBS_SS='$(LVT_LIBS_SS) $(DRIVER_LIB_SS) $(call $(1)_MACRO_LIBS,SS)' \
+  LIBS_FF='$(LVT_LIBS_FF) $(DRIVER_LIB_FF) $(call $(1)_MACRO_LIBS,FF)' BACKEND_LOG=$(BUILD)/flow/backend_log.txt
+cts_env = $(call place_env,$(1)) SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_BAND=$($(1)_SCAN_BAND) SCAN_SKIP='$($(1)_SCAN_SKIP)' \
+  CTS_BUFFER=$($(1)_CTS_BUFFER) CTS_CLUSTER_SIZE=$($(1)_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$($(1)_CTS_CLUSTER_DIAMETER) \
+  HOLD_MARGIN=$($(1)_HOLD_MARGIN) HOLD_CELLS='$(HOLD_CELLS)' SHIFT_SDC=$($(1)_SHIFT_SDC)
+route_env = $(call cts_env,$(1)) ROUTE_ADJUSTMENT='$($(1)_ROUTE_ADJUSTMENT)' FILL_CELLS='$($(1)_FILL_CELLS)' \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TAP_CELL=$(TAP_CELL)
 
 # a tool's log is shown only when it fails
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# the tool's own figure lines of a stage, kept in the run log
+log_lines = { echo "== $(1) tool lines"; grep -E '$(2)' $(3) || true; } >> $(BUILD)/flow/backend_log.txt
 
 # a stage runs again only when the content of its inputs or settings changed
 $(BUILD)/%/1_synth.sum: FORCE
@@ -59,9 +78,22 @@ $(BUILD)/%/3_place.sum: $(BUILD)/%/2_floorplan.odb FORCE
 	$(file >$@.settings,$(call level_env,$*) $(call corner_env,$*,SS) $(call place_env,$*))
 	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_VIEWS) flow/kit.tcl flow/place.tcl
 
-$(BUILD)/vbp_tile/views.sum: $(BUILD)/vbp_tile/3_place.odb FORCE
-	$(file >$@.settings,$(call level_env,vbp_tile))
-	@$(STAMP) $@ $@.settings $< $(vbp_tile_SDC) flow/kit.tcl flow/views.tcl
+$(BUILD)/%/4_cts.sum: $(BUILD)/%/3_place.odb FORCE
+	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call cts_env,$*))
+	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_SHIFT_SDC) flow/kit.tcl flow/corners.tcl flow/scan_stitch.py flow/cts.tcl flow/clock_report.tcl
+
+$(BUILD)/%/5_route.sum: $(BUILD)/%/4_cts.odb FORCE
+	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*))
+	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_SHIFT_SDC) flow/kit.tcl flow/corners.tcl flow/route.tcl flow/clock_report.tcl
+
+$(BUILD)/%/final.sum: $(BUILD)/%/5_route.odb FORCE
+	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) CELL_GDS=$(CELL_GDS))
+	@$(STAMP) $@ $@.settings $< $($*_SDC) $(CELL_GDS) flow/kit.tcl flow/corners.tcl flow/final.tcl flow/clock_report.tcl \
+	  flow/gds.py
+
+$(BUILD)/vbp_tile/views.sum: $(TILE_VIEWS_SOURCE) FORCE
+	$(file >$@.settings,$(call level_env,vbp_tile) VIEWS_FROM=$(TILE_VIEWS_FROM))
+	@$(STAMP) $@ $@.settings $(TILE_VIEWS_SOURCE) $(vbp_tile_SDC) flow/kit.tcl flow/views.tcl
 
 $(BUILD)/vbp_top/2_floorplan.sum $(BUILD)/vbp_top/3_place.sum: $(TILE_LEF) $(TILE_LIBS)
 
@@ -89,12 +121,47 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sum
 	@$(call run,$(call level_env,$*) $(call corner_env,$*,SS) $(call place_env,$*) $(OPENROAD) flow/place.tcl,$(@D)/logs/3_place.log)
 	@cat $(@D)/reports/3_place_summary.txt
 
-# tile abstract, one corner a session; estimates until the tile is routed
+# scan chains by location, then the clock tree and repair at SS and FF
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
+	@echo "$*: clock tree"
+	@$(call run,$(call cts_env,$*) $(OPENROAD_PYTHON) flow/scan_stitch.py $(@D)/3_place.odb $(@D)/4_1_scan.odb \
+	  $(@D)/reports/scan_chains.txt,$(@D)/logs/4_1_scan.log)
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call cts_env,$*) $(OPENROAD_BACKEND) flow/cts.tcl,$(@D)/logs/4_2_cts.log)
+	@$(call log_lines,$* cts,^scan:|CTS-0033|CTS-0037|RSZ-0032|RSZ-0062|RSZ-0064|Design area,$(@D)/logs/4_1_scan.log $(@D)/logs/4_2_cts.log)
+	@cat $(@D)/reports/4_cts_clock.txt
+
+# global and detailed routing
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
+	@echo "$*: routing"
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(OPENROAD_BACKEND) flow/route.tcl,$(@D)/logs/5_route.log)
+	@$(call log_lines,$* route,^Total |GRT-0018|RSZ-0032|RSZ-0062|DRT-0199|Total wire length =|Total number of vias =|ANT-|Design area,$(@D)/logs/5_route.log)
+
+# fill, netlist, parasitics and the stream
+$(BUILD)/%/final.odb $(BUILD)/%/final.v $(BUILD)/%/final.def $(BUILD)/%/final.spef &: $(BUILD)/%/final.sum
+	@echo "$*: fill and final"
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(OPENROAD_BACKEND) flow/final.tcl,$(@D)/logs/6_final.log)
+	@$(call log_lines,$* final,DPL-0|Design area,$(@D)/logs/6_final.log)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def
+	@$(call run,$(PYTHON_EXE) flow/gds.py $< $@ $* $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $($*_LEFS) -- $(CELL_GDS),$(@D)/logs/6_gds.log)
+	@$(call log_lines,$* gds,^gds:,$(@D)/logs/6_gds.log)
+
+# tile abstract, one corner a session
 $(TILE_LEF) $(TILE_LIBS) &: $(BUILD)/vbp_tile/views.sum $(foreach corner,SS TT FF,$(LVT_LIBS_$(corner)) $(DRIVER_LIB_$(corner)))
 	@echo "vbp_tile: views"
-	@$(call run,$(call level_env,vbp_tile) $(call corner_env,vbp_tile,SS) CORNER=SS $(OPENROAD) flow/views.tcl,$(BUILD)/vbp_tile/logs/4_views_SS.log)
-	@$(call run,$(call level_env,vbp_tile) $(call corner_env,vbp_tile,TT) CORNER=TT $(OPENROAD) flow/views.tcl,$(BUILD)/vbp_tile/logs/4_views_TT.log)
-	@$(call run,$(call level_env,vbp_tile) $(call corner_env,vbp_tile,FF) CORNER=FF $(OPENROAD) flow/views.tcl,$(BUILD)/vbp_tile/logs/4_views_FF.log)
+	@$(call run,$(call level_env,vbp_tile) $(call corner_env,vbp_tile,SS) CORNER=SS VIEWS_FROM=$(TILE_VIEWS_FROM) \
+	  $(OPENROAD) flow/views.tcl,$(BUILD)/vbp_tile/logs/4_views_SS.log)
+	@$(call run,$(call level_env,vbp_tile) $(call corner_env,vbp_tile,TT) CORNER=TT VIEWS_FROM=$(TILE_VIEWS_FROM) \
+	  $(OPENROAD) flow/views.tcl,$(BUILD)/vbp_tile/logs/4_views_TT.log)
+	@$(call run,$(call level_env,vbp_tile) $(call corner_env,vbp_tile,FF) CORNER=FF VIEWS_FROM=$(TILE_VIEWS_FROM) \
+	  $(OPENROAD) flow/views.tcl,$(BUILD)/vbp_tile/logs/4_views_FF.log)
+
+# shift through every chain of the final netlist; a copy with two SI connections exchanged must fail
+scan-shift: $(BUILD)/vbp_tile/final.v $(LVT_LIBS_SS)
+	python3 scripts/scan_shift.py $< $(BUILD)/vbp_tile/reports/scan_chains.txt $(BUILD)/vbp_tile/scan_shift --libs $(LVT_LIBS_SS)
+	! python3 scripts/scan_shift.py $< $(BUILD)/vbp_tile/reports/scan_chains.txt $(BUILD)/vbp_tile/scan_shift_swapped \
+	  --swap-si --libs $(LVT_LIBS_SS) > $(BUILD)/vbp_tile/scan_shift_swapped.log 2>&1
+	grep "scan: FAIL" $(BUILD)/vbp_tile/scan_shift_swapped.log
 
 # checks for every landing
 ci: ci-function ci-model ci-flow ci-checks

@@ -37,3 +37,6 @@ $(KIT)/%.lib:
 	@mkdir -p $(KIT)
 	@if [ -f $(KIT_LIB_DIR)/$*.lib.gz ]; then gzip -dc $(KIT_LIB_DIR)/$*.lib.gz > $@.tmp; else cp $(KIT_LIB_DIR)/$*.lib $@.tmp; fi
 	@mv $@.tmp $@
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+# delay cells, barred by *xp* above and freed for hold repair alone
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

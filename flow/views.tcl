@@ -1,31 +1,46 @@
 source $::env(FLOW_DIR)/kit.tcl
-read_db $::env(BUILD)/3_place.odb
+set source $::env(VIEWS_FROM)
+set routed [expr {$source ne "3_place"}]
+read_db $::env(BUILD)/$source.odb
 
 set views $::env(BUILD)/views
 set corner $::env(CORNER)
 file mkdir $views
 
 # write_timing_model folds a clock driver into every arc, so the views are timed without drivers
-set source [open $::env(SDC)]
+set original [open $::env(SDC)]
 set copy [open $views/$::env(DESIGN).views.sdc w]
-foreach line [split [read $source] "\n"] {
+foreach line [split [read $original] "\n"] {
   if {![string match "set_driving_cell *" $line]} {
     puts $copy $line
   }
 }
-close $source
+close $original
 close $copy
-read_constraints $views/$::env(DESIGN).views.sdc
 
+# the routed tile is timed with its built tree and extracted parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set ::clock_tree_built 1
+  read_spef $::env(BUILD)/final.spef
+  set origin "from the routed block, extracted parasitics and the built clock tree"
+  set outline "from the routed block"
+} else {
+  estimate_parasitics -placement
+  set origin "estimate from the placed, unrouted block with ideal clocks"
+  set outline "estimate from the placed, unrouted block"
+}
+read_constraints $views/$::env(DESIGN).views.sdc
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 
-# liberty for this corner, marked as an estimate from the placed tile
+# liberty for this corner, marked with its source
 set lib $views/$::env(DESIGN)_$corner.lib
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $lib.tmp
 set text [read [set handle [open $lib.tmp]]]
 close $handle
-regsub {comment\s*:\s*"";} $text {comment : "estimate from the placed, unrouted block with ideal clocks";} text
+regsub {comment\s*:\s*"";} $text "comment : \"$origin\";" text
 set handle [open $lib w]
 puts -nonewline $handle $text
 close $handle
@@ -38,6 +53,6 @@ if {$corner eq "SS"} {
   set text [read $handle]
   close $handle
   set handle [open $lef w]
-  puts -nonewline $handle "# estimate from the placed, unrouted block\n$text"
+  puts -nonewline $handle "# $outline\n$text"
   close $handle
 }

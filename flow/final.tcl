@@ -1,0 +1,45 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(BUILD)/5_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+set reports $::env(BUILD)/reports
+set start [clock seconds]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# fill, then the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_supplies
+check_placement -verbose
+
+# the database and DEF go out before extraction, which drops the router's patches
+write_db $::env(BUILD)/final.odb
+write_def $::env(BUILD)/final.def
+write_verilog -remove_cells [list {*}$::env(FILL_CELLS) $::env(TAP_CELL)] $::env(BUILD)/final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD)/final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(BUILD)/final.spef
+}
+
+# extracted timing at both corners
+source $::env(FLOW_DIR)/clock_report.tcl
+clock_report final $reports
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/final_setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+sta::redirect_string_begin
+report_clock_skew -scenes ss
+report_clock_skew -scenes ff
+puts [string trim [read [set handle [open $reports/final_clock.txt]]]]
+close $handle
+puts "electrical violators [llength [regexp -all -inline -line {VIOLATED} [read [set handle [open $reports/final_electrical.txt]]]]]"
+close $handle
+puts "wall [expr {[clock seconds] - $start}] s"
+log_figures final_extracted [sta::redirect_string_end]
+report_design_area

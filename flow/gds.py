@@ -1,0 +1,44 @@
+import os
+import sys
+
+import klayout.db as db
+
+definition, stream, top = sys.argv[1:4]
+technology_file = sys.argv[4]
+split = sys.argv.index("--")
+lefs, cell_streams = sys.argv[5:split], sys.argv[split + 1:]
+
+# The .lyt names its LEF relative to the DEF's folder, so the LEFs are given here by absolute path. A wrong
+# path costs the vias with only a warning.
+technology = db.Technology()
+technology.load(technology_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs]
+options.lefdef_config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(definition, options)
+top_index = layout.cell(top).cell_index()
+
+# the cells' LEF shapes give way to their layouts
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for name in cell_streams:
+    layout.read(name)
+
+output = db.Layout()
+output.dbu = layout.dbu
+output.create_cell(top).copy_tree(layout.cell(top))
+
+empty = [cell.name for cell in output.each_cell() if cell.is_empty() and cell.name != top]
+orphans = [cell.name for cell in output.each_cell() if cell.name != top and cell.parent_cells() == 0]
+vias = [cell.name for cell in output.each_cell() if cell.name.startswith("VIA_")]
+print("gds: %d cells, %d via cells, %d empty, %d orphans" % (output.cells(), len(vias), len(empty), len(orphans)))
+for name in empty + orphans:
+    print("  %s" % name)
+if not vias:
+    sys.exit("gds: no via cells, so the LEF paths were not found")
+if empty or orphans:
+    sys.exit("gds: cells without layout")
+output.write(stream)
