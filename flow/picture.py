@@ -32,10 +32,13 @@ layers = {}
 outline = layout.layer(1000, 0)
 top.shapes(outline).insert(db.DBox(die[0], die[1], die[2], die[3]))
 for name, master, x, y, orient in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components):
-    if master.startswith("TAPCELL") or master not in sizes:
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")) or master not in sizes:
         continue
-    unit = name.split("/")[0] if "/" in name else ("macros" if sizes[master][0] > 5 else "top")
-    unit = re.sub(r"\[\d+\]|\d+$", "", unit.split(".")[0])
+    if name.startswith("clkbuf"):
+        unit = "clock tree"
+    else:
+        unit = name.replace("\\/", "/").split("/")[0] if "/" in name else ("macros" if sizes[master][0] > 5 else "top")
+        unit = re.sub(r"\[\d+\]|\d+$", "", unit.split(".")[0])
     if unit not in layers:
         layers[unit] = layout.layer(len(layers) + 1, 0)
     width, height = sizes[master]

@@ -138,7 +138,18 @@ record says otherwise. Each run has a record in this folder.
      - not run
      - not run
      - 66,056 with macros
+   * - tile-r09
+     - ac0a27c
+     - vbp_tile
+     - routed and filled, GDS
+     - +52.1 (extracted)
+     - 0
+     - +3.8 at FF
+     - 0
+     - 0 (router)
+     - 3,558 (55%)
 
 Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their
-netlists are not kept. Hold, overflow and DRC count come from later stages (clock tree, routing), which have not been run.
+netlists are not kept. Hold, overflow and DRC count come from the clock tree and routing stages, which only tile run 9
+has reached. Its DRC count is the detailed router's, since sign-off's DRC has not been run.
 Area is the placed standard-cell area with the utilization of the free core where the record gives it.
