@@ -91,9 +91,10 @@ figures marked as estimates.
 Hand-off views
 --------------
 
-``make views`` builds the views of each level under ``build/<level>/``, that is ``build/vbp_tile/`` and
-``build/vbp_top/``. ``make signoff`` rebuilds every level from a clean checkout to GDS and runs the sign-off of each
-level. The README states whether the run that the views come from has signed off.
+The views of each level are built under ``build/<level>/``, that is ``build/vbp_tile/`` and ``build/vbp_top/``. At this
+revision ``make tile-final`` and ``make tile-views`` build the tile's GDS, netlist, SPEF, LEF and Liberty. The top's
+views and a ``make signoff`` target, which will rebuild every level from a clean checkout to GDS and run the sign-off of
+each level, come with the top's routing. The README states whether the run that the views come from has signed off.
 
 .. list-table::
    :header-rows: 1
