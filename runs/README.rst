@@ -138,6 +138,16 @@ record says otherwise. Each run has a record in this folder.
      - not run
      - not run
      - 66,056 with macros
+   * - top-r05
+     - ac0a27c
+     - vbp_top
+     - placement on the routed tile's views
+     - +59.1
+     - 0
+     - +2.6 (ideal clocks)
+     - not run
+     - not run
+     - 66,058 with macros
    * - tile-r09
      - ac0a27c
      - vbp_tile

@@ -17,7 +17,7 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 850 MHz (1176 ps) | tile routed and extracted: setup +52.1 ps at SS, hold +3.8 ps at FF; top placed: WNS +33.4 ps, ideal clocks | runs/tile-r09, runs/top-r04 | ac0a27c, 8e01931 |
+| Core clock | 850 MHz (1176 ps) | tile routed and extracted: setup +52.1 ps at SS, hold +3.8 ps at FF; top placed on the routed tile's views: WNS +59.1 ps, ideal clocks | runs/tile-r09, runs/top-r05 | ac0a27c |
 | Complex multiply-accumulates a cycle | 8 | 8.000 (`FIGURE cmac_per_cycle`, bench run test=workload) | signoff bench | 15c11ab |
 | Cells a tile | 22,000 (estimate) | 24,881 at first synthesis with RF_ENTRIES 8 | runs/tile-r06 | 2918e4c |
 | Cells of the top | 17,000 (estimate) | 39,868 at first synthesis, 34,946 now (open) | runs/top-r01 | 8e01931 |
