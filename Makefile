@@ -18,10 +18,10 @@ include flow/vbp_top.mk
 include scripts/checks.mk
 include flow/scan.mk scripts/timing.mk
 include scripts/power.mk
-$(shell mkdir -p $(BUILD)/vbp_tile/logs $(BUILD)/vbp_top/logs)
+$(shell mkdir -p $(BUILD)/vbp_tile/logs $(BUILD)/vbp_top/logs $(BUILD)/flow)
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views top-synth top-floorplan top-place
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-grt top-route top-final tile-grt
 .PHONY: ci-flow scan-shift FORCE
 .PHONY: ci ci-function ci-model ci-checks model cases pictures
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -34,6 +34,7 @@ tile-synth: $(BUILD)/vbp_tile/synth.v
 tile-floorplan: $(BUILD)/vbp_tile/2_floorplan.odb
 tile-place: $(BUILD)/vbp_tile/3_place.odb
 tile-cts: $(BUILD)/vbp_tile/4_cts.odb
+tile-grt: $(BUILD)/vbp_tile/5_1_grt.odb
 tile-route: $(BUILD)/vbp_tile/5_route.odb
 tile-final: $(BUILD)/vbp_tile/final.gds
 tile-views: $(TILE_LEF) $(TILE_LIBS)
@@ -41,6 +42,7 @@ top-synth: $(BUILD)/vbp_top/synth.v
 top-floorplan: $(BUILD)/vbp_top/2_floorplan.odb
 top-place: $(BUILD)/vbp_top/3_place.odb
 top-cts: $(BUILD)/vbp_top/4_cts.odb
+top-grt: $(BUILD)/vbp_top/5_1_grt.odb
 top-route: $(BUILD)/vbp_top/5_route.odb
 top-final: $(BUILD)/vbp_top/final.gds
 
@@ -55,14 +57,18 @@ synth_env = DESIGN=$(1) OUT=$(BUILD)/$(1)/1_synth.v REPORTS=$(BUILD)/$(1)/report
 floorplan_env = DIE_AREA='$($(1)_DIE)' CORE_AREA='$($(1)_CORE)' GRID=$($(1)_GRID) SCAN_SKIP='$($(1)_SCAN_SKIP)' \
   TAP_CELL=$(TAP_CELL) TAP_DISTANCE=25 MACRO_ROW_HALO=2 $($(1)_FLOORPLAN_ENV)
 place_env = TEST_PORTS='scan_en test_mode' TIE_PORTS='$(TIE_PORTS)' PLACE_DENSITY=$($(1)_DENSITY) SIGNAL_LAYERS=$($(1)_LAYERS) \
-  CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) DONT_USE='$(DONT_USE)'
+  CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) DONT_USE='$(DONT_USE)'$(if $($(1)_ROUTABILITY), ROUTABILITY=1)
 corners_env = LIBS= LIBS_SS='$(LVT_LIBS_SS) $(DRIVER_LIB_SS) $(call $(1)_MACRO_LIBS,SS)' \
   LIBS_FF='$(LVT_LIBS_FF) $(DRIVER_LIB_FF) $(call $(1)_MACRO_LIBS,FF)' BACKEND_LOG=$(BUILD)/flow/backend_log.txt
-cts_env = $(call place_env,$(1)) $(if $($(1)_CTS_DETACH),CTS_DETACH='$($(1)_CTS_DETACH)') $(if $($(1)_SCAN_ENV),$($(1)_SCAN_ENV) )SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_BAND=$($(1)_SCAN_BAND) SCAN_SKIP='$($(1)_SCAN_SKIP)' \
+cts_env = $(call place_env,$(1)) $(if $($(1)_CTS_DETACH),CTS_DETACH='$($(1)_CTS_DETACH)') $(if $($(1)_CTS_TRIM),CTS_TRIM=1) $(if $($(1)_SRAM_CLOCK_LEAD),SRAM_CLOCK_LEAD=$($(1)_SRAM_CLOCK_LEAD) )$(if $($(1)_SCAN_ENV),$($(1)_SCAN_ENV) )SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_BAND=$($(1)_SCAN_BAND) SCAN_SKIP='$($(1)_SCAN_SKIP)' \
   CTS_BUFFER=$($(1)_CTS_BUFFER) CTS_CLUSTER_SIZE=$($(1)_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$($(1)_CTS_CLUSTER_DIAMETER) \
   HOLD_MARGIN=$($(1)_HOLD_MARGIN) HOLD_CELLS='$(HOLD_CELLS)' SHIFT_SDC=$($(1)_SHIFT_SDC)
-route_env = $(call cts_env,$(1)) ROUTE_ADJUSTMENT='$($(1)_ROUTE_ADJUSTMENT)' FILL_CELLS='$($(1)_FILL_CELLS)' \
-  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TAP_CELL=$(TAP_CELL)
+grt_env = $(call cts_env,$(1)) ROUTE_ADJUSTMENT='$($(1)_ROUTE_ADJUSTMENT)'
+route_env = $(call grt_env,$(1)) FILL_CELLS='$($(1)_FILL_CELLS)' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  TAP_CELL=$(TAP_CELL) DRC_REPORT_STEP=$(or $($(1)_DRC_REPORT_STEP),5)
+
+# the stages from the clock tree on time both corners in one session
+BOTH_CORNER_LIBS = $(LVT_LIBS_SS) $(DRIVER_LIB_SS) $(LVT_LIBS_FF) $(DRIVER_LIB_FF)
 
 # a tool's log is shown only when it fails
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
@@ -87,12 +93,15 @@ $(BUILD)/%/3_place.sum: $(BUILD)/%/2_floorplan.odb FORCE
 $(BUILD)/%/4_cts.sum: $(BUILD)/%/3_place.odb FORCE
 	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call cts_env,$*))
 	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_SHIFT_SDC) $($*_VIEWS) flow/kit.tcl flow/corners.tcl $($*_SCAN_STITCH) flow/cts.tcl \
-	  flow/clock_report.tcl $($*_CTS_SCRIPTS) $($*_SCAN_INPUTS)
+	  flow/clock_trim.tcl flow/clock_report.tcl $($*_CTS_SCRIPTS) $($*_SCAN_INPUTS)
 
-$(BUILD)/%/5_route.sum: $(BUILD)/%/4_cts.odb FORCE
+$(BUILD)/%/5_1_grt.sum: $(BUILD)/%/4_cts.odb FORCE
+	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call grt_env,$*))
+	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_SHIFT_SDC) $($*_VIEWS) flow/kit.tcl flow/corners.tcl flow/global_route.tcl
+
+$(BUILD)/%/5_route.sum: $(BUILD)/%/5_1_grt.odb FORCE
 	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*))
-	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_SHIFT_SDC) $($*_VIEWS) flow/kit.tcl flow/corners.tcl flow/route.tcl \
-	  flow/clock_report.tcl
+	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_VIEWS) flow/kit.tcl flow/corners.tcl flow/route.tcl
 
 $(BUILD)/%/final.sum: $(BUILD)/%/5_route.odb FORCE
 	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) CELL_GDS=$(CELL_GDS))
@@ -130,7 +139,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sum
 	@cat $(@D)/reports/3_place_summary.txt
 
 # scan chains by location, then the clock tree and repair at SS and FF
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum $(BOTH_CORNER_LIBS)
 	@echo "$*: clock tree"
 	@$(call run,$(call cts_env,$*) $(OPENROAD_PYTHON) $($*_SCAN_STITCH) $(@D)/3_place.odb $(@D)/4_1_scan.odb \
 	  $(@D)/reports/scan_chains.txt,$(@D)/logs/4_1_scan.log)
@@ -138,14 +147,20 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
 	@$(call log_lines,$* cts,^scan:|CTS-0033|CTS-0037|RSZ-0032|RSZ-0062|RSZ-0064|Design area,$(@D)/logs/4_1_scan.log $(@D)/logs/4_2_cts.log)
 	@cat $(@D)/reports/4_cts_clock.txt
 
-# global and detailed routing
-$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
-	@echo "$*: routing"
-	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(OPENROAD_BACKEND) flow/route.tcl,$(@D)/logs/5_route.log)
-	@$(call log_lines,$* route,^Total |GRT-0018|RSZ-0032|RSZ-0062|DRT-0199|Total wire length =|Total number of vias =|ANT-|Design area,$(@D)/logs/5_route.log)
+# global routing and the repair that its wires call for
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.sum $(BOTH_CORNER_LIBS)
+	@echo "$*: global routing"
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call grt_env,$*) $(OPENROAD_BACKEND) flow/global_route.tcl,$(@D)/logs/5_1_grt.log)
+	@$(call log_lines,$* global route,^Total |GRT-0018|RSZ-0032|RSZ-0062|Design area,$(@D)/logs/5_1_grt.log)
+
+# detailed routing
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum $(BOTH_CORNER_LIBS)
+	@echo "$*: detailed routing"
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(OPENROAD_BACKEND) flow/route.tcl,$(@D)/logs/5_2_route.log)
+	@$(call log_lines,$* route,DRT-0199|Total wire length =|Total number of vias =|ANT-|Design area,$(@D)/logs/5_2_route.log)
 
 # fill, netlist, parasitics and the stream
-$(BUILD)/%/final.odb $(BUILD)/%/final.v $(BUILD)/%/final.def $(BUILD)/%/final.spef &: $(BUILD)/%/final.sum
+$(BUILD)/%/final.odb $(BUILD)/%/final.v $(BUILD)/%/final.def $(BUILD)/%/final.spef &: $(BUILD)/%/final.sum $(BOTH_CORNER_LIBS)
 	@echo "$*: fill and final"
 	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(OPENROAD_BACKEND) flow/final.tcl,$(@D)/logs/6_final.log)
 	@$(call log_lines,$* final,DPL-0|Design area,$(@D)/logs/6_final.log)

@@ -12,7 +12,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 
 # global placement, then a tie cell beside each constant load, since synthesis leaves one per module
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
+set routability [expr {[info exists ::env(ROUTABILITY)] ? {-routability_driven} : {}}]
+global_placement -density $::env(PLACE_DENSITY) -timing_driven {*}$routability -pad_left 1 -pad_right 1
 foreach port $::env(TIE_PORTS) {
   repair_tie_fanout $port
 }

@@ -34,6 +34,9 @@ vbp_tile_SCAN_BAND := 2.16
 vbp_tile_CTS_BUFFER := BUFx12_ASAP7_75t_L
 vbp_tile_CTS_CLUSTER_SIZE := 20
 vbp_tile_CTS_CLUSTER_DIAMETER := 40
+# the delay chain that the tree builder gives the three ungated flops is shortened to the gated flops' mean arrival
+# (flow/clock_trim.tcl); in run 10 it put them 50 ps after the latest gated flop
+vbp_tile_CTS_TRIM := 1
 # A block's hold reads 4 to 6 ps worse in flat timing than alone, so the tile keeps 10 ps.
 vbp_tile_HOLD_MARGIN := 10
 

@@ -1,0 +1,125 @@
+# Ungated branches of a block's tree. The tree builder balances the few flops that no clock gate drives against the
+# gated branches with a chain of delay buffers, and in tile run 10 the chain put them 50 ps after the latest gated
+# flop. This takes buffers out of that chain, one at a time and only while each removal brings the ungated flops' mean
+# arrival nearer to the gated flops' mean, by the delay that each buffer measures in the placement estimate.
+
+proc trim_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return ""
+}
+
+proc trim_is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# 1 when a clock gate lies between the pin and the clock port
+proc trim_is_gated {term} {
+  set net [$term getNet]
+  while {$net ne "NULL" && $net ne ""} {
+    set driver [trim_driver $net]
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![trim_is_buffer $inst]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# 1 when everything that the buffer drives, through buffers, is one of the sinks or a dummy load, an inverter that
+# drives nothing
+proc trim_reaches_only {inst sinks} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] || [dict exists $sinks $term]} continue
+    set load [$term getInst]
+    set master [[$load getMaster] getName]
+    if {[trim_is_buffer $load]} {
+      if {![trim_reaches_only $load $sinks]} { return 0 }
+    } elseif {[string match INV* $master] && [[$load findITerm Y] getNet] eq "NULL"} {
+      continue
+    } else {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc trim_mean {names} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+
+proc trim_ungated {reports} {
+  set log [open $reports/4_cts_trim.txt w]
+  set gated {}
+  set ungated {}
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $master]} continue
+    set term [$inst findITerm CLK]
+    if {[trim_is_gated $term]} {
+      lappend gated "[$inst getName]/CLK"
+    } else {
+      lappend ungated "[$inst getName]/CLK"
+      dict set sinks $term 1
+    }
+  }
+  puts $log "[llength $gated] gated and [llength $ungated] ungated flops: [join $ungated {, }]"
+  if {![llength $ungated] || ![llength $gated]} {
+    close $log
+    return
+  }
+
+  # The chain: buffers above the ungated flops whose whole fan-out, through buffers, is those flops and the tree
+  # builder's dummy loads, walked up from one of them until a buffer also reaches other sinks. Only buffers that drive
+  # a single load are taken out, nearest the flops first.
+  set chain {}
+  set net [[[ord::get_db_block] findITerm [lindex $ungated 0]] getNet]
+  while {1} {
+    set driver [trim_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![trim_is_buffer $inst] || ![trim_reaches_only $inst $sinks]} break
+    if {[llength [$net getITerms]] == 2} {
+      lappend chain $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  puts $log "[llength $chain] buffers of a single load between them and the shared tree"
+
+  set removed 0
+  foreach inst $chain {
+    set excess [expr {[trim_mean $ungated] - [trim_mean $gated]}]
+    set name [$inst getName]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    puts $log [format "ungated mean %.1f ps after the gated mean; %s (%s) adds %.1f ps" \
+      $excess $name [[$inst getMaster] getName] $delay]
+    if {$excess < $delay / 2.0} break
+    # its loads move to its input net, and the buffer and its output net go
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach term [$output getITerms] {
+      if {[$term getInst] eq $inst} continue
+      $term disconnect
+      $term connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    estimate_parasitics -placement
+  }
+  puts $log [format "%d buffers removed; ungated mean now %.1f ps after the gated mean (gated %.1f ps, ungated %.1f ps)" \
+    $removed [expr {[trim_mean $ungated] - [trim_mean $gated]}] [trim_mean $gated] [trim_mean $ungated]]
+  close $log
+  puts [string trim [read [set handle [open $reports/4_cts_trim.txt]]]]
+  close $handle
+}

@@ -1,0 +1,46 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(BUILD)/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+set reports $::env(BUILD)/reports
+set start [clock seconds]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE)
+set_propagated_clock [all_clocks]
+
+# global route
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -guide_file $::env(BUILD)/route.guide -congestion_iterations 50 \
+  -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair what the routed wires break, in the same order as after the tree
+set test_ports [get_ports $::env(TEST_PORTS)]
+global_route -start_incremental
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+repair_timing -setup -skip_last_gasp
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+read_constraints $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+read_constraints $::env(SDC)
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_hold.txt
+log_figures global_route "wall [expr {[clock seconds] - $start}] s\n"
+
+write_db $::env(BUILD)/5_1_grt.odb
+
