@@ -246,8 +246,8 @@ signoff: tile-final tile-views top-final signoff/vbp_top.bumps.toml
 	  || failed="$$failed $$step"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
-signoff-tile: tile-final
+signoff-tile: tile-final $(BUILD)/vbp_tile/synth.v
 	signoff run signoff/vbp_tile.toml
 
-signoff-top: top-final signoff/vbp_top.bumps.toml
+signoff-top: top-final $(BUILD)/vbp_top/synth.v signoff/vbp_top.bumps.toml
 	signoff run signoff/vbp_top.toml

@@ -461,9 +461,17 @@ band, and each of those drives a BUFx16f for each pair of facing tiles, which dr
 then builds the top's own tree, from the same root buffer to the top's flops and clock gates, with the tile and SRAM
 clock pins taken off. A chain of buffers at the root of that tree delays the top's flops to the tiles' mean arrival at
 their flops, which is the tile pins' arrival plus the middle of the insertion range in the tile's timing view, so that a
-path between tile and top sees the skew of one tree. Each SRAM clock pin is then hung on the ungated net of the nearest
-clock gate and padded with buffers to the top flops' mean arrival. The tree builder alone would balance the tiles'
-internal insertion by delaying every other sink, which put the top's flops near 750 ps in a trial on the placed top.
+path between tile and top sees the skew of one tree. Each SRAM clock pin is then driven by a buffer of its own, placed
+beside an ungated net of the top's tree, and padded to 50 ps before the top flops' mean arrival. The SRAM's inputs need
+50 ps of hold at every corner and come from the arbiter's slot registers through a few gates, so the lead saves the
+hold buffers that would otherwise crowd its pins, while those paths keep several hundred ps of setup. The buffer is
+needed because the SRAM's clock pin loads 25 fF, as much as a leaf net's flops together: hung straight on leaf nets,
+four SRAMs slowed one net of the top's tree by 113 ps. The tree builder alone would balance the tiles' internal
+insertion by delaying every other sink, which put the top's flops near 750 ps in a trial on the placed top.
+
+Inside the tile the tree builder balances the three ungated flops against the gated branches with a chain of delay
+buffers, which overshoots by about 40 ps. Buffers of that chain are taken out while each removal brings those flops
+nearer to the gated flops' mean (``flow/clock_trim.tcl``).
 
 Sizes and budgets
 -----------------

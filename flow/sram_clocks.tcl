@@ -1,8 +1,8 @@
 # Macro clock pins at the top. The tiles' flops sit about 300 ps behind their clock pin, and the tree builder would
 # balance that by delaying every other sink, which puts the top's flops near 750 ps. So the tile and SRAM clock pins
 # are taken off before the tree is built. The tiles then get a trunk of their own from the clock port, the top's tree is
-# delayed at its root to the tiles' flops, and each SRAM is hung on the ungated net of its nearest clock gate and padded
-# to the flops' mean arrival.
+# delayed at its root to the tiles' flops, and each SRAM is hung on a nearby ungated net of that tree and padded to a
+# set lead before the flops' mean arrival.
 
 proc detach_clocks {masters} {
   set ::detached_clocks {}
@@ -102,6 +102,26 @@ proc clock_source {net} {
     set net [$input getNet]
   }
   return ""
+}
+
+# the tap whose arrival, with 1.5 ps a um of wire to (x, y) and 30 ps for a buffer, comes nearest the aim, with a small
+# weight on distance
+proc sram_tap {taps x y aim dbu} {
+  set best ""
+  set error 1e18
+  dict for {name tap} $taps {
+    lassign $tap tx ty arrival
+    set um [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
+    set here [expr {abs($arrival + 1.5 * $um + 30.0 - $aim) + 0.2 * $um}]
+    if {$here < $error} {
+      set error $here
+      set best $name
+    }
+  }
+  if {$best eq ""} {
+    error "macro clocks: no ungated clock net to hang an SRAM on"
+  }
+  return $best
 }
 
 proc attach_clocks {reports} {
@@ -208,36 +228,86 @@ proc attach_clocks {reports} {
   set top_mean [mean_arrival $flops]
   puts $log [format "top flops' mean %.1f ps after %d root buffers" $top_mean $delayed]
 
-  # SRAMs on the ungated input net of the nearest clock gate on clk, since the ring node's gates are on ring_clk
+  # Each SRAM is clocked SRAM_CLOCK_LEAD before the top flops' mean. Its inputs need 50 ps of hold at every corner
+  # and come from the arbiter's slot registers through a few gates, so an SRAM clocked with those registers needs about
+  # four hold buffers an input, all at its pins; with the lead, setup on those paths still has several hundred ps.
+  set lead $::env(SRAM_CLOCK_LEAD)
+  set sram_target [expr {$top_mean - $lead}]
+  puts $log [format "SRAM target %.1f ps, %.1f ps before the top flops' mean" $sram_target $lead]
+
+  # Taps: nets of the tree on clk that no clock gate drives, through buffers only, since the ring node's gates are on
+  # ring_clk, and their arrival at the driver's output
   set taps {}
-  foreach inst [$block getInsts] {
-    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {[clock_source $net] ne "clk"} continue
+  foreach net [$block getNets] {
+    if {[string match "tile_clock_*" [$net getName]]} continue
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      dict set taps [$net getName] [term_location $driver]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set trace $net
+    set ungated 0
+    for {set hops 0} {$hops < 64} {incr hops} {
+      if {[llength [$trace getBTerms]]} {
+        set ungated [expr {[[lindex [$trace getBTerms] 0] getName] eq "clk"}]
+        break
+      }
+      set source [$trace getFirstOutput]
+      if {$source eq "NULL" || ![regexp {^BUF} [[[$source getInst] getMaster] getName]]} break
+      set trace [[[$source getInst] findITerm A] getNet]
+      if {$trace eq "NULL"} break
     }
+    if {!$ungated} continue
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    dict set taps [$net getName] [concat [term_location $driver] [get_property $pin arrival_max_rise]]
   }
   if {[dict size $taps] == 0} {
-    error "macro clocks: no clock gate to hang the SRAMs on"
+    error "macro clocks: no ungated clock net to hang the SRAMs on"
   }
+  # Each SRAM gets a buffer of its own beside its tap's driver, since its clock pin loads 25 fF, as much as a leaf
+  # net's flops together, and run 7's SRAMs hung straight on leaf nets slowed them and came 50 to 105 ps after the tap.
+  # The tap is the one whose arrival, with 1.5 ps a um of wire and 30 ps for the buffer, comes nearest the target, and
+  # an SRAM that then arrives more than 15 ps late moves to an earlier tap, twice.
+  set drives {}
   foreach term $::detached_clocks {
     lassign [term_location $term] x y
-    set best ""
-    set distance 1e18
-    dict for {name location} $taps {
-      lassign $location tx ty
-      set here [expr {abs($tx - $x) + abs($ty - $y)}]
-      if {$here < $distance} {
-        set distance $here
-        set best $name
+    set tap [sram_tap $taps $x $y $sram_target $dbu]
+    lassign [dict get $taps $tap] tx ty
+    set name sram_clock_drive_[dict size $drives]
+    $term connect [trunk_buffer $name BUFx4_ASAP7_75t_L $tx $ty [$block findNet $tap]]
+    dict set drives $term [list $name $tap]
+  }
+  # two rounds of moves, each aiming as far below the current tap's estimate as the SRAM arrived after the target
+  foreach round {1 2} {
+    estimate_parasitics -placement
+    foreach term $::detached_clocks {
+      lassign [dict get $drives $term] name tap
+      set arrival [get_property [get_pins "[[$term getInst] getName]/clk"] arrival_max_rise]
+      if {$arrival > $sram_target + 15.0} {
+        lassign [term_location $term] x y
+        lassign [dict get $taps $tap] tx ty tap_arrival
+        set predicted [expr {$tap_arrival + 1.5 * (abs($tx - $x) + abs($ty - $y)) / double($dbu) + 30.0}]
+        set moved [sram_tap $taps $x $y [expr {$predicted - ($arrival - $sram_target)}] $dbu]
+        if {$moved ne $tap} {
+          set buffer [$block findInst $name]
+          lassign [free_spot {*}[lrange [dict get $taps $moved] 0 1]] tx ty
+          [$buffer findITerm A] disconnect
+          [$buffer findITerm A] connect [$block findNet $moved]
+          $buffer setLocation [expr {int($tx)}] [expr {int($ty)}]
+          dict set drives $term [list $name $moved]
+          puts $log [format "round %d: sram %s arrived at %.1f ps and moves from %s to %s" $round \
+            [[$term getInst] getName] $arrival $tap $moved]
+        }
       }
     }
-    $term connect [$block findNet $best]
   }
-  # Padding buffers go at the SRAM's side, so each adds its wire as well. A first pass adds half the estimate with 25 ps
-  # a buffer, and the second measures what those added and adds the rest at that rate.
+  dict for {term drive} $drives {
+    lassign $drive name tap
+    lassign [dict get $taps $tap] tx ty arrival
+    lassign [term_location $term] x y
+    puts $log [format "sram %s driven by %s on %s (%.1f ps, %.1f um away)" [[$term getInst] getName] $name $tap \
+      $arrival [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]]
+  }
+  # Padding buffers go between the SRAM's own buffer and the SRAM, beside the tap. A first pass adds half the estimate
+  # with 25 ps a buffer, and the second measures what those added and adds what still fits below the target at that
+  # rate.
   set padded 0
   estimate_parasitics -placement
   set before {}
@@ -245,10 +315,10 @@ proc attach_clocks {reports} {
   foreach term $::detached_clocks {
     set pin [get_pins "[[$term getInst] getName]/clk"]
     set arrival [get_property $pin arrival_max_rise]
-    set count [expr {max(0, int(floor(($top_mean - $arrival) / 50.0)))}]
+    set count [expr {max(0, int(floor(($sram_target - $arrival) / 50.0)))}]
     dict set before $term $arrival
     dict set added $term $count
-    lassign [term_location $term] x y
+    lassign [dict get $taps [lindex [dict get $drives $term] 1]] x y
     for {set n 0} {$n < $count} {incr n} {
       buffer_before [$term getNet] [list $term] sram_clock_pad_$padded BUFx4_ASAP7_75t_L $x $y
       incr padded
@@ -260,8 +330,8 @@ proc attach_clocks {reports} {
     set arrival [get_property $pin arrival_max_rise]
     set first [dict get $added $term]
     set step [expr {$first > 0 ? max(10.0, ($arrival - [dict get $before $term]) / $first) : 30.0}]
-    set count [expr {max(0, int(round(($top_mean - $arrival) / $step)))}]
-    lassign [term_location $term] x y
+    set count [expr {max(0, int(floor(($sram_target - $arrival) / $step + 0.25)))}]
+    lassign [dict get $taps [lindex [dict get $drives $term] 1]] x y
     for {set n 0} {$n < $count} {incr n} {
       buffer_before [$term getNet] [list $term] sram_clock_pad_$padded BUFx4_ASAP7_75t_L $x $y
       incr padded
@@ -286,7 +356,7 @@ proc attach_clocks {reports} {
   # they are on the supplies
   global_connect
   foreach inst [$block getInsts] {
-    if {[regexp {^(clock_root|tile_clock_|sram_clock_pad_)} [$inst getName]]} {
+    if {[regexp {^(clock_root|tile_clock_|sram_clock_)} [$inst getName]]} {
       set_dont_touch [get_cells [$inst getName]]
       foreach term [$inst getITerms] {
         if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {

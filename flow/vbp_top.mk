@@ -30,6 +30,9 @@ vbp_top_DENSITY := 0.60
 vbp_top_LAYERS := M2-M7
 vbp_top_CLOCK_LAYERS := M4-M7
 vbp_top_UTILIZATION := 50.0
+# Global routing of runs 6 and 7 needed 22 extra congestion iterations to clear its overflow, so the placer spreads the
+# cells where its own routing estimate finds congestion
+vbp_top_ROUTABILITY := 1
 
 # scan: 15 chains on clk through the tiles' 32 chains and the top's own flops, one on ring_clk
 vbp_top_SCAN_CHAINS := 16
@@ -43,10 +46,15 @@ vbp_top_CTS_CLUSTER_SIZE := 20
 vbp_top_CTS_CLUSTER_DIAMETER := 40
 vbp_top_CTS_DETACH := fakeram7_256x32 vbp_tile
 vbp_top_CTS_SCRIPTS := flow/sram_clocks.tcl
+# SRAM inputs need 50 ps of hold, so the SRAMs are clocked this far before the top's flops (flow/sram_clocks.tcl)
+vbp_top_SRAM_CLOCK_LEAD := 50
 vbp_top_HOLD_MARGIN := 10
 
 # routing and stream
 vbp_top_ROUTE_ADJUSTMENT := M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 vbp_top_FILL_CELLS := $(vbp_tile_FILL_CELLS)
+# run 6's first routing iteration took 50 minutes and left 17,955 violations, unsorted; the router now writes its
+# report after every iteration
+vbp_top_DRC_REPORT_STEP := 1
 vbp_top_STREAMS := $(BUILD)/vbp_tile/final.gds
 vbp_top_EMPTY_CELLS := fakeram7_256x32
