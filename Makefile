@@ -156,14 +156,25 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.sum $(BOTH_CORNER_LIBS)
 # detailed routing
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum $(BOTH_CORNER_LIBS)
 	@echo "$*: detailed routing"
-	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(OPENROAD_BACKEND) flow/route.tcl,$(@D)/logs/5_2_route.log)
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) openroad -no_init -no_splash -threads $(or $($*_ROUTE_THREADS),$(BACKEND_THREADS)) -exit flow/route.tcl,$(@D)/logs/5_2_route.log)
 	@$(call log_lines,$* route,DRT-0199|Total wire length =|Total number of vias =|ANT-|Design area,$(@D)/logs/5_2_route.log)
 
 # fill, netlist, parasitics and the stream
-$(BUILD)/%/final.odb $(BUILD)/%/final.v $(BUILD)/%/final.def $(BUILD)/%/final.spef &: $(BUILD)/%/final.sum $(BOTH_CORNER_LIBS)
+$(BUILD)/%/final.odb: $(BUILD)/%/final.sum $(BOTH_CORNER_LIBS)
 	@echo "$*: fill and final"
 	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(OPENROAD_BACKEND) flow/final.tcl,$(@D)/logs/6_final.log)
 	@$(call log_lines,$* final,DPL-0|Design area,$(@D)/logs/6_final.log)
+
+# final.tcl writes these after the database. They have rules of their own, since GNU make 4.4 remade a grouped pattern
+# target whose prerequisites were all older whenever another member of the group had been found up to date.
+$(BUILD)/%/final.v: $(BUILD)/%/final.odb
+	@test -f $@ || { echo "$@: final.tcl did not write it"; exit 1; }
+
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb
+	@test -f $@ || { echo "$@: final.tcl did not write it"; exit 1; }
+
+$(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+	@test -f $@ || { echo "$@: final.tcl did not write it"; exit 1; }
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def
 	@$(call run,GDS_EMPTY_CELLS='$($*_EMPTY_CELLS)' $(PYTHON_EXE) flow/gds.py $< $@ $* $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -56,5 +56,7 @@ vbp_top_FILL_CELLS := $(vbp_tile_FILL_CELLS)
 # run 6's first routing iteration took 50 minutes and left 17,955 violations, unsorted; the router now writes its
 # report after every iteration
 vbp_top_DRC_REPORT_STEP := 1
+# detailed routing of the top runs on 12 threads, and its result repeats only at that count
+vbp_top_ROUTE_THREADS := 12
 vbp_top_STREAMS := $(BUILD)/vbp_tile/final.gds
 vbp_top_EMPTY_CELLS := fakeram7_256x32
