@@ -168,6 +168,16 @@ record says otherwise. Each run has a record in this folder.
      - 0
      - 0 (sign-off's drc)
      - 3,571 (58.2%)
+   * - tile-r11
+     - 59f42c2
+     - vbp_tile
+     - routed and filled, GDS, sign-off (SIGNOFF PASS)
+     - +42.7 (sign-off)
+     - 0
+     - +7.9 at FF (sign-off)
+     - 0
+     - 0 (sign-off's drc)
+     - 3,570 (58.2%)
    * - top-r06
      - 315d6ac
      - vbp_top

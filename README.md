@@ -78,6 +78,7 @@ checks of gated flops, SLVT share, channels and tile utilization (`checks`) and 
 hours. Each of the project's scripts is shown to fail on a bad input by `make check-faults`, `make timing-faults` and
 `make power-faults`.
 
-Other targets: the stages of each level (`tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-views`,
-`top-place`, `top-cts`, `top-route`, `top-final`), `make pictures`, `make cases` (regenerates the vectors) and
-`make model` (the Murphi models, outside CI). Stages rerun when the content of their inputs changes.
+Other targets: the stages of each level (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
+`tile-views`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`), `make pictures`, `make cases`
+(regenerates the vectors) and `make model` (the Murphi models, outside CI). Each stage saves its database, and stages
+rerun when the content of their inputs changes.
