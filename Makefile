@@ -21,7 +21,7 @@ include scripts/power.mk
 $(shell mkdir -p $(BUILD)/vbp_tile/logs $(BUILD)/vbp_top/logs $(BUILD)/flow)
 
 .PHONY: all tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views top-synth top-floorplan top-place
-.PHONY: top-cts top-grt top-route top-final tile-grt
+.PHONY: top-cts top-grt top-route top-eco top-final tile-grt
 .PHONY: ci-flow scan-shift FORCE
 .PHONY: ci ci-function ci-model ci-checks model cases pictures
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -44,6 +44,7 @@ top-place: $(BUILD)/vbp_top/3_place.odb
 top-cts: $(BUILD)/vbp_top/4_cts.odb
 top-grt: $(BUILD)/vbp_top/5_1_grt.odb
 top-route: $(BUILD)/vbp_top/5_route.odb
+top-eco: $(BUILD)/vbp_top/5_3_vt_eco.odb
 top-final: $(BUILD)/vbp_top/final.gds
 
 # settings that each stage hands to its tools
@@ -103,8 +104,21 @@ $(BUILD)/%/5_route.sum: $(BUILD)/%/5_1_grt.odb FORCE
 	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*))
 	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_VIEWS) flow/kit.tcl flow/corners.tcl flow/route.tcl
 
-$(BUILD)/%/final.sum: $(BUILD)/%/5_route.odb FORCE
-	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) CELL_GDS=$(CELL_GDS))
+$(BUILD)/%/5_3_vt_eco.sum: $(BUILD)/%/5_route.odb FORCE
+	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(vt_env))
+	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_SHIFT_SDC) $($*_VIEWS) $(SLVT_LEF) $(RVT_LEF) flow/kit.tcl flow/corners.tcl \
+	  flow/vt_eco.tcl
+
+# the final stage starts from the threshold-voltage ECO where a level has one
+final_from = $(if $($(1)_VT_ECO),5_3_vt_eco,5_route)
+vt_env = VT_ECO=1 SLVT_LEF=$(SLVT_LEF) SLVT_LIBS_SS='$(SLVT_LIBS_SS)' SLVT_LIBS_FF='$(SLVT_LIBS_FF)' RVT_LEF=$(RVT_LEF) \
+  RVT_LIBS_SS='$(RVT_LIBS_SS)' RVT_LIBS_FF='$(RVT_LIBS_FF)'
+# fill of the SLVT and RVT implants for the final stage after that ECO
+vt_fill_env = VT_FILL_CELLS='$(foreach vt,SL R,$(patsubst %_L,%_$(vt),$(vbp_tile_FILL_CELLS)))'
+VT_LIBS = $(SLVT_LIBS_SS) $(SLVT_LIBS_FF) $(RVT_LIBS_SS) $(RVT_LIBS_FF)
+.SECONDEXPANSION:
+$(BUILD)/%/final.sum: $(BUILD)/%/$$(call final_from,$$*).odb FORCE
+	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) CELL_GDS=$(CELL_GDS)$(if $($*_VT_ECO), $(vt_env) $(vt_fill_env)))
 	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_VIEWS) $(CELL_GDS) $($*_STREAMS) flow/kit.tcl flow/corners.tcl flow/final.tcl \
 	  flow/clock_report.tcl flow/gds.py
 
@@ -159,10 +173,16 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum $(BOTH_CORNER_LIBS)
 	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) openroad -no_init -no_splash -threads $(or $($*_ROUTE_THREADS),$(BACKEND_THREADS)) -exit flow/route.tcl,$(@D)/logs/5_2_route.log)
 	@$(call log_lines,$* route,DRT-0199|Total wire length =|Total number of vias =|ANT-|Design area,$(@D)/logs/5_2_route.log)
 
+# cells swapped to SLVT on the routed database, which changes no wire
+$(BUILD)/%/5_3_vt_eco.odb: $(BUILD)/%/5_3_vt_eco.sum $(BOTH_CORNER_LIBS) $(VT_LIBS)
+	@echo "$*: threshold-voltage eco"
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(vt_env) $(OPENROAD_BACKEND) flow/vt_eco.tcl,$(@D)/logs/5_3_vt_eco.log)
+	@cat $(@D)/reports/5_3_vt_eco.txt | head -20
+
 # fill, netlist, parasitics and the stream
-$(BUILD)/%/final.odb: $(BUILD)/%/final.sum $(BOTH_CORNER_LIBS)
+$(BUILD)/%/final.odb: $(BUILD)/%/final.sum $(BOTH_CORNER_LIBS) $$(if $$($$*_VT_ECO),$$(VT_LIBS))
 	@echo "$*: fill and final"
-	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(OPENROAD_BACKEND) flow/final.tcl,$(@D)/logs/6_final.log)
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*)$(if $($*_VT_ECO), $(vt_env) $(vt_fill_env)) $(OPENROAD_BACKEND) flow/final.tcl,$(@D)/logs/6_final.log)
 	@$(call log_lines,$* final,DPL-0|Design area,$(@D)/logs/6_final.log)
 
 # final.tcl writes these after the database. They have rules of their own, since GNU make 4.4 remade a grouped pattern
@@ -177,8 +197,8 @@ $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
 	@test -f $@ || { echo "$@: final.tcl did not write it"; exit 1; }
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def
-	@$(call run,GDS_EMPTY_CELLS='$($*_EMPTY_CELLS)' $(PYTHON_EXE) flow/gds.py $< $@ $* $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(TECH_LEF) $($*_LEFS) -- $(CELL_GDS) $($*_STREAMS),$(@D)/logs/6_gds.log)
+	@$(call run,GDS_EMPTY_CELLS='$($*_EMPTY_CELLS)' GDS_OWN_VIAS=$($*_OWN_VIAS) $(PYTHON_EXE) flow/gds.py $< $@ $* $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(TECH_LEF) $($*_LEFS)$(if $($*_VT_ECO), $(SLVT_LEF) $(RVT_LEF)) -- $(CELL_GDS) $($*_STREAMS),$(@D)/logs/6_gds.log)
 	@$(call log_lines,$* gds,^gds:,$(@D)/logs/6_gds.log)
 
 # tile abstract, one corner a session
@@ -223,7 +243,7 @@ model:
 pictures: $(BUILD)/vbp_tile/3_place.png $(BUILD)/vbp_top/3_place.png $(BUILD)/vbp_tile/final.png $(BUILD)/vbp_top/final.png
 
 $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $< $@ $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF) > $(@D)/logs/picture_final.log
+	$(PYTHON_EXE) flow/picture.py $< $@ $(CELL_LEFS) $(SLVT_LEF) $(RVT_LEF) $(SRAM_LEF) $(TILE_LEF) > $(@D)/logs/picture_final.log
 
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/picture.py flow/write_def.tcl
 	ODB=$< DEF=$(@:.png=.def) $(OPENROAD) flow/write_def.tcl > $(@D)/logs/picture.log 2>&1

@@ -1,6 +1,16 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(BUILD)/5_route.odb
+# the routed database, or the threshold-voltage ECO's where the level has one, with the SLVT and RVT views it swapped in
+if {[info exists ::env(VT_ECO)]} {
+  read_db $::env(BUILD)/5_3_vt_eco.odb
+  foreach corner {ss ff} {
+    foreach lib [concat $::env(SLVT_LIBS_[string toupper $corner]) $::env(RVT_LIBS_[string toupper $corner])] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  read_db $::env(BUILD)/5_route.odb
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -10,7 +20,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # fill, then the supplies of the new cells
-filler_placement $::env(FILL_CELLS)
+# a cell swapped to SLVT or RVT needs fill of its own implant beside it
+set fill_cells $::env(FILL_CELLS)
+if {[info exists ::env(VT_ECO)]} {
+  lappend fill_cells {*}$::env(VT_FILL_CELLS)
+}
+filler_placement $fill_cells
 global_connect
 check_supplies
 check_placement -verbose
@@ -18,7 +33,7 @@ check_placement -verbose
 # the database and DEF go out before extraction, which drops the router's patches
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def
-write_verilog -remove_cells [list {*}$::env(FILL_CELLS) $::env(TAP_CELL)] $::env(BUILD)/final.v
+write_verilog -remove_cells [list {*}$fill_cells $::env(TAP_CELL)] $::env(BUILD)/final.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

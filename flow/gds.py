@@ -21,12 +21,21 @@ layout = db.Layout()
 layout.read(definition, options)
 top_index = layout.cell(top).cell_index()
 
-# the cells' LEF shapes give way to their layouts
+# The cells' LEF shapes give way to their layouts. A stream's cell replaces a cell of the same name: read into an
+# existing cell by default, a hardened block's stream added its standard cells' shapes a second time to the kit's.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+# A hardened block's stream brings via cells whose names the top's DEF may use for other shapes, so the top's own
+# via cells take the top's name first.
+if os.environ.get("GDS_OWN_VIAS"):
+    for cell in list(layout.each_cell()):
+        if cell.name.startswith("VIA_"):
+            cell.name = "%s_%s" % (top, cell.name)
+stream_options = db.LoadLayoutOptions()
+stream_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
 for name in cell_streams:
-    layout.read(name)
+    layout.read(name, stream_options)
 
 output = db.Layout()
 output.dbu = layout.dbu
@@ -36,7 +45,7 @@ output.create_cell(top).copy_tree(layout.cell(top))
 allowed = re.compile(os.environ.get("GDS_EMPTY_CELLS") or "$^")
 empty = [cell.name for cell in output.each_cell() if cell.is_empty() and cell.name != top and not allowed.fullmatch(cell.name)]
 orphans = [cell.name for cell in output.each_cell() if cell.name != top and cell.parent_cells() == 0]
-vias = [cell.name for cell in output.each_cell() if cell.name.startswith("VIA_")]
+vias = [cell.name for cell in output.each_cell() if "VIA_" in cell.name]
 print("gds: %d cells, %d via cells, %d empty, %d orphans" % (output.cells(), len(vias), len(empty), len(orphans)))
 for cell in output.each_cell():
     if cell.is_empty() and allowed.fullmatch(cell.name):

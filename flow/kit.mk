@@ -17,6 +17,22 @@ kit_libs = $(foreach group,AO OA SIMPLE INVBUF SEQ,$(KIT)/asap7sc7p5t_$(group)_$
 LVT_LIBS_SS := $(call kit_libs,LVT,SS)
 LVT_LIBS_TT := $(call kit_libs,LVT,TT)
 LVT_LIBS_FF := $(call kit_libs,LVT,FF)
+# SLVT only where the top's routed database swaps cells by threshold voltage (flow/vt_eco.tcl)
+SLVT_LIBS_SS := $(call kit_libs,SLVT,SS)
+SLVT_LIBS_TT := $(call kit_libs,SLVT,TT)
+SLVT_LIBS_FF := $(call kit_libs,SLVT,FF)
+SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# RVT where the same ECO slows cells on paths short of the hold margin; its INVBUF group is the drivers' library below
+RVT_LIBS_SS := $(filter-out %INVBUF_RVT_SS_nldm_220122.lib,$(call kit_libs,RVT,SS))
+RVT_LIBS_TT := $(filter-out %INVBUF_RVT_TT_nldm_220122.lib,$(call kit_libs,RVT,TT))
+RVT_LIBS_FF := $(filter-out %INVBUF_RVT_FF_nldm_220122.lib,$(call kit_libs,RVT,FF))
+RVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+RVT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+# the combinational SLVT and RVT views that the top's final netlist may hold after that ECO, for the project's scripts
+VT_ECO_LIBS_SS := $(filter-out %_SEQ_SLVT_SS_nldm_220123.lib %_SEQ_RVT_SS_nldm_220123.lib,$(SLVT_LIBS_SS) $(RVT_LIBS_SS))
+VT_ECO_LIBS_TT := $(filter-out %_SEQ_SLVT_TT_nldm_220123.lib %_SEQ_RVT_TT_nldm_220123.lib,$(SLVT_LIBS_TT) $(RVT_LIBS_TT))
+VT_ECO_LIBS_FF := $(filter-out %_SEQ_SLVT_FF_nldm_220123.lib %_SEQ_RVT_FF_nldm_220123.lib,$(SLVT_LIBS_FF) $(RVT_LIBS_FF))
 DRIVER_LIB_SS := $(KIT)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib
 DRIVER_LIB_TT := $(KIT)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib
 DRIVER_LIB_FF := $(KIT)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib

@@ -10,7 +10,7 @@ vbp_top_SCAN_ENV := SCAN_SKIP='$(vbp_top_SCAN_SKIP)' SCAN_DOMAINS='$(vbp_top_SCA
 
 # top shift simulation, with the tile's netlist under every tile instance
 TOP_SCAN_SHIFT = python3 scripts/scan_shift.py $(BUILD)/vbp_top/final.v $(TOP_SCAN_CHAINS) $(1) --top vbp_top \
-  --netlists $(BUILD)/vbp_tile/final.v --clocks clk ring_clk --libs $(LVT_LIBS_SS) --macro-libs $(SRAM_LIB)
+  --netlists $(BUILD)/vbp_tile/final.v --clocks clk ring_clk --libs $(LVT_LIBS_SS) $(VT_ECO_LIBS_SS) $(DRIVER_LIB_SS) --macro-libs $(SRAM_LIB)
 
 .PHONY: top-scan-shift top-scan-shift-pass top-scan-shift-swapped
 
@@ -18,11 +18,11 @@ TOP_SCAN_SHIFT = python3 scripts/scan_shift.py $(BUILD)/vbp_top/final.v $(TOP_SC
 # independent, so make -j2 runs them side by side.
 top-scan-shift: top-scan-shift-pass top-scan-shift-swapped
 
-top-scan-shift-pass: $(BUILD)/vbp_top/final.v $(BUILD)/vbp_tile/final.v $(LVT_LIBS_SS)
+top-scan-shift-pass: $(BUILD)/vbp_top/final.v $(BUILD)/vbp_tile/final.v $(LVT_LIBS_SS) $(VT_ECO_LIBS_SS)
 	$(call TOP_SCAN_SHIFT,$(BUILD)/vbp_top/scan_shift) > $(BUILD)/vbp_top/scan_shift.log 2>&1 \
 	  || { cat $(BUILD)/vbp_top/scan_shift.log; exit 1; }
 	cat $(BUILD)/vbp_top/scan_shift.log
 
-top-scan-shift-swapped: $(BUILD)/vbp_top/final.v $(BUILD)/vbp_tile/final.v $(LVT_LIBS_SS)
+top-scan-shift-swapped: $(BUILD)/vbp_top/final.v $(BUILD)/vbp_tile/final.v $(LVT_LIBS_SS) $(VT_ECO_LIBS_SS)
 	! $(call TOP_SCAN_SHIFT,$(BUILD)/vbp_top/scan_shift_swapped) --swap-si > $(BUILD)/vbp_top/scan_shift_swapped.log 2>&1
 	grep "scan: FAIL" $(BUILD)/vbp_top/scan_shift_swapped.log

@@ -58,5 +58,10 @@ vbp_top_FILL_CELLS := $(vbp_tile_FILL_CELLS)
 vbp_top_DRC_REPORT_STEP := 1
 # detailed routing of the top runs on 12 threads, and its result repeats only at that count
 vbp_top_ROUTE_THREADS := 12
-vbp_top_STREAMS := $(BUILD)/vbp_tile/final.gds
+vbp_top_STREAMS := $(BUILD)/vbp_tile/final.gds $(SLVT_GDS) $(RVT_GDS)
+# the routed top swaps cells to SLVT on paths that miss setup and to RVT on paths short of hold (flow/vt_eco.tcl)
+# before fill
+vbp_top_VT_ECO := 1
 vbp_top_EMPTY_CELLS := fakeram7_256x32
+# the top's via cells are renamed in its stream, since the tile's stream has via cells of the same names
+vbp_top_OWN_VIAS := 1

@@ -4,14 +4,14 @@
 POWER := $(BUILD)/power
 POWER_SUMMARY := $(POWER)/power_summary.rst
 POWER_INPUTS := $(BUILD)/vbp_top/final.v $(BUILD)/vbp_top/final.spef $(BUILD)/vbp_tile/final.v $(BUILD)/vbp_tile/final.spef \
-  $(LVT_LIBS_TT) $(DRIVER_LIB_TT)
+  $(LVT_LIBS_TT) $(DRIVER_LIB_TT) $(VT_ECO_LIBS_TT)
 
 # Windows in clk cycles of each bench run, from the end of the configuration to ahead of the last drain. The workload
 # and two-lane windows cover the same stretch of their scripts, and the idle window lies in its quiet stretch.
 POWER_WINDOWS := workload:1200:9800 two_lane:1200:9800 idle:2000:9800
 
 power_command = python3 scripts/power_ratios.py --top-netlist $(BUILD)/vbp_top/final.v --top-spef $(BUILD)/vbp_top/final.spef \
-  --tile-netlist $(BUILD)/vbp_tile/final.v --tile-spef $(BUILD)/vbp_tile/final.spef --libs $(LVT_LIBS_TT) $(DRIVER_LIB_TT) \
+  --tile-netlist $(BUILD)/vbp_tile/final.v --tile-spef $(BUILD)/vbp_tile/final.spef --libs $(LVT_LIBS_TT) $(DRIVER_LIB_TT) $(VT_ECO_LIBS_TT) \
   --sram-lib $(SRAM_LIB) --sdc $(vbp_top_SDC) --threads $(THREADS) --work $(POWER)/work
 
 power-ratios: $(POWER_INPUTS)

@@ -31,7 +31,8 @@ TOP_SPEF_TT ?= $(call run_spef,$(TOP_RUN),vbp_top,TT)
 TIMING_LIB := $(TIMING)/lib
 TIMING_SEQ_LIBS := $(foreach corner,SS FF TT,$(TIMING_LIB)/$(notdir $(filter %_SEQ_LVT_$(corner)_nldm_220123.lib,$(LVT_LIBS_$(corner)))))
 timing_libs = $(filter-out %_SEQ_LVT_$(1)_nldm_220123.lib,$(LVT_LIBS_$(1))) \
-  $(TIMING_LIB)/$(notdir $(filter %_SEQ_LVT_$(1)_nldm_220123.lib,$(LVT_LIBS_$(1)))) $(DRIVER_LIB_$(1)) $(SRAM_LIB)
+  $(TIMING_LIB)/$(notdir $(filter %_SEQ_LVT_$(1)_nldm_220123.lib,$(LVT_LIBS_$(1)))) $(DRIVER_LIB_$(1)) $(SRAM_LIB) \
+  $(VT_ECO_LIBS_$(1))
 
 $(TIMING_LIB)/%.lib: $(KIT)/%.lib
 	@mkdir -p $(@D)
@@ -54,7 +55,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(TIMING)/flat/$(run).txt)
 	@grep "against a limit" $(TIMING)/flat_timing.txt
 	@test $$(grep -c "against a limit of 0 ps, PASS$$" $(TIMING)/flat_timing.txt) -eq $(words $^)
 
-$(TIMING)/flat/%.txt: $(TIMING_SEQ_LIBS) FORCE
+$(TIMING)/flat/%.txt: $(TIMING_SEQ_LIBS) $(VT_ECO_LIBS_SS) $(VT_ECO_LIBS_FF) FORCE
 	@mkdir -p $(@D)
 	@echo "flat timing: $*"
 	@$(call session,$(call flat_env,$(word 1,$(call session_words,$@)),$(word 2,$(call session_words,$@))) \
@@ -69,7 +70,7 @@ clock-tree: $(foreach corner,$(CLOCK_CORNERS),$(TIMING)/clock/$(corner).txt)
 	@! grep -q "FAIL$$" $(TIMING)/clock_tree.txt
 	@test $$(grep -c "^SS clk .* against a limit of [0-9]* ps, PASS$$" $(TIMING)/clock_tree.txt) -eq 2
 
-$(TIMING)/clock/%.txt: $(TIMING_SEQ_LIBS) FORCE
+$(TIMING)/clock/%.txt: $(TIMING_SEQ_LIBS) $(VT_ECO_LIBS_SS) $(VT_ECO_LIBS_FF) $(VT_ECO_LIBS_TT) FORCE
 	@mkdir -p $(@D)
 	@echo "clock tree: $*"
 	@$(call session,$(call flat_env,func,$*) OUT=$@,scripts/clock_tree.tcl,$@)

@@ -30,6 +30,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["sin_tlast"]
+reason = "sin_tlast is taken with each beat and has no use, since the beat count ends a stream (Interface, sample stream)"
+
 # Each chain that passes between the top's tree and a tile's tree does so through a latch that is open while the
 # launching clock is low, which adds half a shift cycle of hold margin.
 [[allow]]
@@ -53,9 +58,25 @@ reason = "in test mode both resets bypass their synchronizers, and scan shift ho
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.write_request", "u_config.write_acknowledge", "core_reset_n"]
-reason = "the write request, its acknowledge and the core reset each cross through a two-flop vbp_sync"
+gated_by = ["core_reset_n"]
+reason = "the write request, its acknowledge and the core reset each cross through a two-flop vbp_sync; the core reset clears the request synchronizer's stages"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.ring_out_data[7]"]
+to = ["scan_out"]
+reason = "scan_out[0] ends scan chain 0, which holds the ring node's ring_clk flops; the tester reads it in shift mode on ring_clk, and in functional mode it carries no data"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.write_data", "u_ring.write_select"]
 reason = "held from before the request rises until after the acknowledge, and taken only when the core's request synchronizer shows the request"
+
+# Registers that the register-by-register proof of the top against its RTL could not match in top run 8 (tile run 11):
+# synthesis merged or restructured them, as with the odd bits of llr_tkeep, which equal the even bit below them. What
+# they feed rests on sign-off's random runs.
+[[retimed]]
+registers = ["u_sequencer.acc_hold*", "u_sequencer.arith_hold*", "u_sequencer.lane_enable*", "u_sequencer.lane_steps*",
+  "u_sequencer.opq_idle", "u_sequencer.opq_ready", "u_sequencer.queue_count*", "u_sequencer.queue_read*",
+  "u_llr_out.llr_tkeep*"]
+reason = "synthesis merged or restructured these registers, so the proof against the RTL cannot pair them one to one"
