@@ -107,7 +107,7 @@ $(BUILD)/%/5_route.sum: $(BUILD)/%/5_1_grt.odb FORCE
 $(BUILD)/%/5_3_vt_eco.sum: $(BUILD)/%/5_route.odb FORCE
 	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(vt_env))
 	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_SHIFT_SDC) $($*_VIEWS) $(SLVT_LEF) $(RVT_LEF) flow/kit.tcl flow/corners.tcl \
-	  flow/vt_eco.tcl
+	  flow/vt_eco.tcl flow/vt_swap.tcl
 
 # the final stage starts from the threshold-voltage ECO where a level has one
 final_from = $(if $($(1)_VT_ECO),5_3_vt_eco,5_route)
@@ -177,6 +177,8 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum $(BOTH_CORNER_LIBS)
 $(BUILD)/%/5_3_vt_eco.odb: $(BUILD)/%/5_3_vt_eco.sum $(BOTH_CORNER_LIBS) $(VT_LIBS)
 	@echo "$*: threshold-voltage eco"
 	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(vt_env) $(OPENROAD_BACKEND) flow/vt_eco.tcl,$(@D)/logs/5_3_vt_eco.log)
+	@$(call run,$(call level_env,$*) $(call corner_env,$*,SS) $(vt_env) $(OPENROAD) flow/vt_swap.tcl,$(@D)/logs/5_3_vt_swap.log)
+	@grep "^vt_swap:" $(@D)/logs/5_3_vt_swap.log
 	@cat $(@D)/reports/5_3_vt_eco.txt | head -20
 
 # fill, netlist, parasitics and the stream

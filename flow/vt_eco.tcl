@@ -198,4 +198,10 @@ report_design_area
 puts "wall [expr {[clock seconds] - $start}] s"
 log_figures vt_eco [sta::redirect_string_end]
 
-write_db $::env(BUILD)/5_3_vt_eco.odb
+# Extraction drops the router's patches from the database in memory, so the swaps go to a list, and a second session
+# applies them to the routed database (flow/vt_swap.tcl).
+set swaps [open $::env(BUILD)/5_3_vt_eco.swaps w]
+dict for {name entry} $swapped {
+  puts $swaps "$name [get_property [lindex $entry 2] ref_name]"
+}
+close $swaps

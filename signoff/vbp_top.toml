@@ -71,12 +71,3 @@ reason = "scan_out[0] ends scan chain 0, which holds the ring node's ring_clk fl
 scheme = "qualified"
 from = ["u_ring.write_data", "u_ring.write_select"]
 reason = "held from before the request rises until after the acknowledge, and taken only when the core's request synchronizer shows the request"
-
-# Registers that the register-by-register proof of the top against its RTL could not match in top run 8 (tile run 11):
-# synthesis merged or restructured them, as with the odd bits of llr_tkeep, which equal the even bit below them. What
-# they feed rests on sign-off's random runs.
-[[retimed]]
-registers = ["u_sequencer.acc_hold*", "u_sequencer.arith_hold*", "u_sequencer.lane_enable*", "u_sequencer.lane_steps*",
-  "u_sequencer.opq_idle", "u_sequencer.opq_ready", "u_sequencer.queue_count*", "u_sequencer.queue_read*",
-  "u_llr_out.llr_tkeep*"]
-reason = "synthesis merged or restructured these registers, so the proof against the RTL cannot pair them one to one"
