@@ -198,6 +198,16 @@ record says otherwise. Each run has a record in this folder.
      - 0
      - not run
      - 64,076 with macros
+   * - top-r08
+     - c0ff7a9 to routing, 1312c62 ECO and final
+     - vbp_top
+     - routed, threshold-voltage ECO, filled, GDS, sign-off (not signed off)
+     - setup and hold pass at sign-off (42 items); flat setup +14.5
+     - 0
+     - +1.3 at FF (flat timing)
+     - 0
+     - 0 (router); sign-off's routing check passes
+     - 64,104 with macros
 
 Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their
 netlists are not kept. Hold, overflow and DRC count come from the clock tree and routing stages. Tile run 9's DRC count

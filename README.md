@@ -6,12 +6,15 @@ operations. Eight lane tiles (`vbp_tile`, hardened once and placed eight times) 
 a 16-bank sample memory of `fakeram7_256x32` SRAMs with its conflict arbiter and crossbars, the operation sequencer, a
 128-bit AXI4-Stream sample input, a 128-bit AXI4-Stream LLR output and a configuration ring node on its own 100 MHz clock.
 
-![vbp_tile routed, cells by unit](runs/tile-r10-route.png)
+![vbp_top routed, cells by unit, with the eight tiles and sixteen SRAMs](runs/top-r08-route.png)
 
 The RTL is frozen at commit d439dd4, the last functional change; a later change to it is made as an ECO, as the
-specification describes. `make signoff` takes both levels to GDS and runs the sign-off. The tile is routed and passes
-every sign-off check but one. The top is placed with its scan chains and clock tree, and its routing is not finished.
-The design is not signed off, and the open items are listed in `signoff/pending`.
+specification describes. `make signoff` takes both levels to GDS and runs the sign-off and the project's own scripts.
+The tile is signed off (SIGNOFF PASS, tile run 11). The top is routed to GDS with a threshold-voltage ECO (top run 8),
+and sign-off's slack, LVS, routing, crossings and gatesim pass on it, but it is not signed off: slew, clock slew and
+port skew, IR drop, V6 spacing in the power grid's via stacks and the two equivalence checks fail, and the flat clock
+skew is missed. The open items are listed in
+`signoff/pending`.
 
 ## Targets
 
@@ -19,20 +22,20 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 850 MHz (1176 ps) | tile: sign-off setup +41.6 ps (SS) and hold +7.2 ps (FF) in both modes; top: setup -38.4 ps on one port path at global route and hold -4.6 ps at FF after the clock tree, by the flow's estimate; detailed routing not finished | runs/tile-r10, runs/top-r07 | 315d6ac, e45378b |
+| Core clock | 850 MHz (1176 ps) | tile: sign-off setup +42.7 ps (SS) and hold +7.9 ps (FF) in both modes, SIGNOFF PASS; top: sign-off setup +21.6 ps (SS) and hold +3.2 ps (FF), every slack item passing in both modes, after the threshold-voltage ECO; flat timing through both levels with sign-off's parasitics: setup +14.5 ps (func, SS), hold +1.3 ps (FF) | runs/tile-r11, runs/top-r08 | 59f42c2, 1312c62 |
 | Complex multiply-accumulates a cycle | 8 | 8.000 (`FIGURE cmac_per_cycle`, bench run test=workload) | signoff bench | 3fa8fd4 |
 | Cells a tile | 22,000 (estimate) | 24,881 at first synthesis with RF_ENTRIES 8 | runs/tile-r06 | 2918e4c |
-| Cells of the top | 17,000 (estimate) | 39,868 at first synthesis, 35,053 at RTL freeze (open) | runs/top-r01, top synthesis at d439dd4 | 8e01931, d439dd4 |
-| Tile utilization | 58% at the end | 58.2% routed at 80.46 um square (`scripts/utilization.py`) | runs/tile-r10 | 315d6ac |
-| Channels between tiles | at most 12 um | 10.02 um (`scripts/channels.py` on the placed top) | runs/top-r06 | 315d6ac |
+| Cells of the top | 17,000 (estimate) | 39,868 at first synthesis, 35,053 at RTL freeze and 35,029 in the synthesis of top run 8 (sign-off's `synth_cells`) (open) | runs/top-r01, runs/top-r08 | 8e01931, 1312c62 |
+| Tile utilization | 58% at the end | 58.2% routed at 80.46 um square (`scripts/utilization.py`) | runs/tile-r11 | 59f42c2 |
+| Channels between tiles | at most 12 um | 10.02 um (`scripts/channels.py` on the routed top) | runs/top-r08 | 1312c62 |
 | Gather latency | at most 8 cycles | 6 cycles by the pipeline | not measured by a run | |
-| Insertion delay and skew | 595 ps and 100 ps through the hierarchy | 479.5 to 639.6 ps, skew 160.1 ps at SS: estimate on the top's clock tree with the routed tile (`scripts/clock_tree.tcl`), missed | runs/top-r07 | e45378b |
-| SLVT share | at most 25% | 0% at both levels (`scripts/slvt_share.py`) | runs/tile-r10, runs/top-r07 | 315d6ac |
-| Flops behind clock gates | at least 92% | 99.9% (tile), 97.5% (top) in the synthesized netlists (`scripts/gated_flops.py`) | runs/tile-r10, runs/top-r07 | d439dd4 |
-| Static IR drop | 0.5% tile, 2.5% top | tile: passes sign-off's `ir` check; top: not run, since it is not routed | runs/tile-r10 | 315d6ac |
-| Idle and two-lane power | 15% and 40% of full load | not measured on the final netlists; 3.6% and 29.5% on the placed top of run 5 with the routed tile of run 9 (estimate) | scripts/power_ratios.py | 315d6ac |
-| Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops, shift passes on the routed tile; top: 16 chains of 45 to 2,065 flops with 31 lockup latches, shift passes on the stitched placed top of run 5 | runs/tile-r10, runs/top-r06 | 315d6ac |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 25 checks pass and electrical is pending; top: not run, since it is not routed | runs/tile-r10 | 315d6ac |
+| Insertion delay and skew | 595 ps and 100 ps through the hierarchy | 379.5 to 569.9 ps, skew 190.5 ps at SS (`scripts/clock_tree.tcl` on both final netlists with sign-off's parasitics): insertion met, skew missed | runs/top-r08 | 1312c62 |
+| SLVT share | at most 25% | 0% (tile), 0.3% (top, after the ECO) (`scripts/slvt_share.py` on the final databases) | runs/tile-r11, runs/top-r08 | 59f42c2, 1312c62 |
+| Flops behind clock gates | at least 92% | 99.9% (tile), 97.5% (top) in the synthesized netlists (`scripts/gated_flops.py`) | runs/tile-r11, runs/top-r08 | d439dd4 |
+| Static IR drop | 0.5% tile, 2.5% top | tile: passes sign-off's `ir` check; top: 3.89% on VDD and 3.78% on VSS at the band's middle, missed | runs/tile-r11, runs/top-r08 | 59f42c2, 1312c62 |
+| Idle and two-lane power | 15% and 40% of full load | not measured on the final netlists, since Verilator stops with an internal error on the bench (signoff/pending); 3.6% and 29.5% on the placed top of run 5 (estimate) | scripts/power_ratios.py | 315d6ac |
+| Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops, shift passes on the routed tile; top: 16 chains of 45 to 2,065 flops with 31 lockup latches, shift passes through all 16 on the final netlist and fails on a copy with two SI connections swapped | runs/tile-r11, runs/top-r08 | 59f42c2, 1312c62 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks); top: SIGNOFF FAIL, 23 checks pass and equiv, rtl, IR drop, DRC, clocks and electrical fail (signoff/pending) | runs/tile-r11, runs/top-r08 | 59f42c2, 1312c62 |
 
 ## Layout of the repository
 
@@ -79,6 +82,9 @@ hours. Each of the project's scripts is shown to fail on a bad input by `make ch
 `make power-faults`.
 
 Other targets: the stages of each level (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
-`tile-views`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`), `make pictures`, `make cases`
+`tile-views`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`), `make pictures`, `make cases`
 (regenerates the vectors) and `make model` (the Murphi models, outside CI). Each stage saves its database, and stages
-rerun when the content of their inputs changes.
+rerun when the content of their inputs changes. The top's routed database goes through a threshold-voltage ECO
+(`flow/vt_eco.tcl`, stage `5_3_vt_eco`) before fill: on extracted parasitics, cells on paths that miss setup at SS and
+drivers of pins over their slew limit become SLVT, and cells on paths short of the hold margin at FF become RVT. The
+flavours share footprints and pins, so no wire changes.
