@@ -2,17 +2,19 @@ Top run 8: SRAM clocks on their own buffers, routed to GDS
 ==========================================================
 
 The top was built from a clean build folder on tile run 11's views (commits c0ff7a9 for the flow, d439dd4 for the RTL),
-with three changes from run 7, each from what run 7 and a trial on the placed top showed.
+with three changes from run 7, each from what run 7 and a trial showed. The trial placed the top and built its tree
+on views of tile run 11 written from its clock-tree database, in a build folder of its own, and its figures are
+estimates.
 
 SRAM clocks. In run 7 each SRAM clock pin hung straight on the ungated net of its nearest clock gate. The SRAM's clock
 pin loads 25 fF, about as much as a leaf net's 20 flops together, and the trial found four SRAMs on one net of the top's
-``clk_regs`` tree, which slowed that net's stage by 113 ps and put the configuration unit's flops at 693 ps, 150 ps
-after the top's mean. Each SRAM now gets a BUFx4 of its own beside an ungated net of the tree, chosen by the net's
+``clk_regs`` tree, which slowed that net's stage by 113 ps and put the configuration unit's flops at 693 ps, about
+140 ps after the top flops' mean. Each SRAM now gets a BUFx4 of its own beside an ungated net of the tree, chosen by the net's
 arrival plus 1.5 ps a um of wire, with two rounds of moves for an SRAM that lands more than 15 ps late. The SRAMs are
 also clocked 50 ps before the top flops' mean (``SRAM_CLOCK_LEAD``), since their inputs need 50 ps of hold at every
 corner and come from the arbiter's slot registers through a few gates.
 
-Placement is routability-driven, since run 7's global routing needed 22 extra iterations to clear its overflow, and
+Placement is routability-driven, since run 6's global routing needed 22 extra iterations to clear its overflow, and
 the router writes its violation report after every iteration. Global routing and its repair are now a stage of their
 own (``5_1_grt.odb``), so routing restarts from it.
 
@@ -25,9 +27,9 @@ own (``5_1_grt.odb``), so routing restarts from it.
    * - Tile clock pins (trunk)
      - 237.9 to 253.9 ps
      - 238.0 to 254.3 ps, mean 241.2 ps
-   * - Top flops' mean, after 2 root buffers
-     - 544.0 ps
-     - 544.0 ps
+   * - Top flops' mean, after the root buffers
+     - 544.0 ps (3 buffers)
+     - 544.0 ps (2 buffers)
    * - SRAM clock pins
      - 530.3 to 620.5 ps, target 544 ps
      - 473.0 to 506.1 ps, target 494.0 ps
@@ -35,13 +37,15 @@ own (``5_1_grt.odb``), so routing restarts from it.
      - 18
      - 9, after 16 own buffers
 
-The hold buffers of the tree stage (4,372) are mostly on scan paths: in the trial, 4,270 of the 4,843 hold-buffer
-chains ended on a flop's SI pin and 419 on a D pin. Shift-mode hold on the chains between neighbouring flops of
+The hold buffers of the tree stage (4,372) are mostly on scan paths: in the trial, of the loads at the ends of its
+4,843 hold buffers' chains, 4,270 were a flop's SI pin and 419 a D pin. Shift-mode hold on the chains between neighbouring flops of
 different branches, with the 10 ps margin, needs about one HB4 a link.
 
-Global routing ended with no overflow after 9 extra iterations (22 in run 7), M4 at 28% the busiest layer, 715,857 um of
+Global routing ended with no overflow after 9 extra iterations (22 in run 6), M4 at 28% the busiest layer, 715,857 um of
 wire. Repair at global route left setup at -17.7 ps on the ``sin_tvalid`` port path and hold at -10.0 ps at FF on
-``opq_data`` inputs into the sequencer's queue, in the flow's own timing.
+``opq_data`` inputs into the sequencer's queue, in the flow's own timing after the functional SDC had been read a
+second time in the session. ``read_sdc`` adds to what is read, and an input delay against a reference register can't
+be replaced, so the ports then carry both reads' budgets; the repair itself had ended at +10.0 ps.
 
 Detailed routing on 12 threads converged where run 6's did not::
 
@@ -56,12 +60,12 @@ Detailed routing on 12 threads converged where run 6's did not::
 After the first iteration the violations were end-of-line keep-outs (1,336), metal spacing (603), end-of-line spacing
 (296), shorts (217) and cut spacing (167), most of them at the band's edges in front of the middle tiles' pins. The
 24 that stayed after the sixth iteration were M3 spacing to the supply via stacks (17), shorts (4) and end-of-line
-keep-outs (3).
+keep-outs (3); the stubborn-tile iterations cleared them, the last at the 60th.
 
 Detailed routing took 89 minutes on 12 threads and ended with no violation. Its timing on global-route parasitics was
 setup -63.8 ps at SS, on the ``sin_tvalid`` port paths, and hold +10.0 ps at FF.
 
-Final stage, extracted, before any ECO (the flow's own timing, one corner a scene)::
+Final stage, extracted, before any ECO (the flow's own timing, both corners in one session)::
 
     ss setup wns -81.3 ps tns -342.9 ps
     ff hold wns 0.0 ps, worst slack 3.2 ps
@@ -69,9 +73,9 @@ Final stage, extracted, before any ECO (the flow's own timing, one corner a scen
 
 The late paths were port paths from ``sin_tvalid`` and ``llr_tready``, which met an input budget measured from a
 register near the mean clock arrival with a capture flop 130 ps earlier, and the arbiter's slot registers into the
-SRAMs of banks 12 and 13 (-54.1 ps), which the 50 ps SRAM lead had cost that much. A run of ``signoff run`` on this
-layout (run top_r08, stopped after 26 checks, since the layout was to change) failed slack, electrical, clocks, IR
-drop, LVS, crossings, structure, equiv and rtl, for the causes listed below.
+SRAMs of banks 12 and 13 (-54.1 ps), of which the 50 ps SRAM lead accounts for 50 ps. A run of ``signoff run`` on this
+layout (run top_r08, stopped after 25 checks, since the layout was to change) failed slack, electrical, clocks, IR
+drop, LVS, crossings, structure, equiv and rtl; the fixes and what remains follow.
 
 Threshold-voltage ECO (``flow/vt_eco.tcl``, stage ``5_3_vt_eco``). A trial of the usual ECO on the routed tile, which
 repairs and then routes the touched nets again, started routing every net of the tile from the start (236,369 markers
