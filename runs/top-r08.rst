@@ -106,7 +106,13 @@ miss (below). SLVT cells are 0.3% of the top's cells.
 
 The GDS stream of run 8 carried every standard cell of the tile twice: the tile's stream was read into cells that the
 kit's stream had already filled, and KLayout adds to an existing cell by default. Sign-off's LVS found the tile "not
-drawn as in its library". The stream now replaces a cell of the same name.
+drawn as in its library". The stream now replaces a cell of the same name, and the top's own via cells are renamed
+first, since the tile's stream has a via cell of the same name (VIA45_1_2_58_58) with another M4 shape.
+
+Sign-off configuration, from run top_r08: ``sin_tlast`` is listed as an unread input (the Interface says the beat count
+ends a stream); the core reset's synchronous clear of the write-request synchronizer is listed under ``gated_by``; and
+the ring chain's scan output (``scan_out[0]``, from a ``ring_clk`` flop, budgeted on ``clk``) is a crossing of scheme
+``other``, since it carries data only in shift mode.
 
 Sign-off (``signoff run signoff/vbp_top.toml --record``, run top_r08d, on the layout above) gives::
 
