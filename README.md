@@ -13,8 +13,7 @@ specification describes. `make signoff` takes both levels to GDS and runs the si
 The tile is signed off (SIGNOFF PASS, tile run 11). The top is routed to GDS with a threshold-voltage ECO (top run 8),
 and sign-off's slack, LVS, routing, crossings and gatesim pass on it, but it is not signed off: slew, clock slew and
 port skew, IR drop, V6 spacing in the power grid's via stacks and the two equivalence checks fail, and the flat clock
-skew is missed. The open items are listed in
-`signoff/pending`.
+skew is missed. The open items are listed in `signoff/pending`.
 
 ## Targets
 
@@ -77,7 +76,8 @@ rebuilds both levels from a clean checkout to GDS and runs `signoff run` at each
 the scan shift through every chain at both levels (`scan-shift`, `top-scan-shift`), flat timing at SS and FF in both
 modes (`flat-timing`), insertion delay and skew from the `clk` port to every flop and SRAM clock pin
 (`clock-tree`), the power ratios of the idle, two_lane and workload runs on the final netlists (`power-ratios`), the
-checks of gated flops, SLVT share, channels and tile utilization (`checks`) and the reset simulation. It takes several
+checks of gated flops, SLVT share, channels and tile utilization (`checks`) and the reset simulation. The power ratios
+fail to run at present (signoff/pending). It takes several
 hours. Each of the project's scripts is shown to fail on a bad input by `make check-faults`, `make timing-faults` and
 `make power-faults`.
 
