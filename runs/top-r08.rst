@@ -164,6 +164,9 @@ clock-tree``, ``make top-scan-shift``, ``make checks``)::
     vbp_top: SLVT share 0.3% (limit at most 25%) PASS
     vbp_top: channels between tiles at most 10.02 um (limit at most 12 um) PASS
 
+``make timing-faults`` on the same inputs: the flat timing script fails on a period cut to 500 ps, the clock script on
+a tile whose clock buffers became delay cells, and both stop on parasitics that miss nets and on a missing file.
+
 The flat skew is the top's own tree: its flops spread from 379.5 to 569.9 ps, against 63 ps inside each tile. The
 power ratios were not measured: Verilator stops with an internal error when ``scripts/power_ratios.py`` builds the
 bench around the final netlists (signoff/pending).

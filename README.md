@@ -78,8 +78,8 @@ modes (`flat-timing`), insertion delay and skew from the `clk` port to every flo
 (`clock-tree`), the power ratios of the idle, two_lane and workload runs on the final netlists (`power-ratios`), the
 checks of gated flops, SLVT share, channels and tile utilization (`checks`) and the reset simulation. The power ratios
 fail to run at present (signoff/pending). It takes several
-hours. Each of the project's scripts is shown to fail on a bad input by `make check-faults`, `make timing-faults` and
-`make power-faults`.
+hours. The project's scripts are shown to fail on a bad input by `make check-faults` and `make timing-faults` (both
+run on the final inputs of tile run 11 and top run 8) and `make power-faults`, which stops as the power ratios do.
 
 Other targets: the stages of each level (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
 `tile-views`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`), `make pictures`, `make cases`
