@@ -61,10 +61,10 @@ place_env = TEST_PORTS='scan_en test_mode' TIE_PORTS='$(TIE_PORTS)' PLACE_DENSIT
   CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) DONT_USE='$(DONT_USE)'$(if $($(1)_ROUTABILITY), ROUTABILITY=1)
 corners_env = LIBS= LIBS_SS='$(LVT_LIBS_SS) $(DRIVER_LIB_SS) $(call $(1)_MACRO_LIBS,SS)' \
   LIBS_FF='$(LVT_LIBS_FF) $(DRIVER_LIB_FF) $(call $(1)_MACRO_LIBS,FF)' BACKEND_LOG=$(BUILD)/flow/backend_log.txt
-cts_env = $(call place_env,$(1)) $(if $($(1)_CTS_DETACH),CTS_DETACH='$($(1)_CTS_DETACH)') $(if $($(1)_CTS_TRIM),CTS_TRIM=1) $(if $($(1)_SRAM_CLOCK_LEAD),SRAM_CLOCK_LEAD=$($(1)_SRAM_CLOCK_LEAD) )$(if $($(1)_SCAN_ENV),$($(1)_SCAN_ENV) )SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_BAND=$($(1)_SCAN_BAND) SCAN_SKIP='$($(1)_SCAN_SKIP)' \
+cts_env = $(call place_env,$(1)) $(if $($(1)_CTS_DETACH),CTS_DETACH='$($(1)_CTS_DETACH)') $(if $($(1)_CTS_TRIM),CTS_TRIM=1) $(if $($(1)_SRAM_CLOCK_LEAD),SRAM_CLOCK_LEAD=$($(1)_SRAM_CLOCK_LEAD) )$(if $($(1)_CLOCK_BALANCE),CLOCK_BALANCE=1 CLOCK_SINK_SLEW=$($(1)_CLOCK_SINK_SLEW) )$(if $($(1)_REPAIR_ARGS),REPAIR_ARGS='$($(1)_REPAIR_ARGS)' )$(if $($(1)_TRUNK_STEP),TRUNK_STEP=$($(1)_TRUNK_STEP) )$(if $($(1)_SCAN_ENV),$($(1)_SCAN_ENV) )SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_BAND=$($(1)_SCAN_BAND) SCAN_SKIP='$($(1)_SCAN_SKIP)' \
   CTS_BUFFER=$($(1)_CTS_BUFFER) CTS_CLUSTER_SIZE=$($(1)_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$($(1)_CTS_CLUSTER_DIAMETER) \
   HOLD_MARGIN=$($(1)_HOLD_MARGIN) HOLD_CELLS='$(HOLD_CELLS)' SHIFT_SDC=$($(1)_SHIFT_SDC)
-grt_env = $(call cts_env,$(1)) ROUTE_ADJUSTMENT='$($(1)_ROUTE_ADJUSTMENT)'
+grt_env = $(call cts_env,$(1)) ROUTE_ADJUSTMENT='$($(1)_ROUTE_ADJUSTMENT)'$(if $($(1)_GRT_REPAIR_ARGS), GRT_REPAIR_ARGS='$($(1)_GRT_REPAIR_ARGS)')
 route_env = $(call grt_env,$(1)) FILL_CELLS='$($(1)_FILL_CELLS)' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   TAP_CELL=$(TAP_CELL) DRC_REPORT_STEP=$(or $($(1)_DRC_REPORT_STEP),5)
 
@@ -98,7 +98,7 @@ $(BUILD)/%/4_cts.sum: $(BUILD)/%/3_place.odb FORCE
 
 $(BUILD)/%/5_1_grt.sum: $(BUILD)/%/4_cts.odb FORCE
 	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call grt_env,$*))
-	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_SHIFT_SDC) $($*_VIEWS) flow/kit.tcl flow/corners.tcl flow/global_route.tcl
+	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_SHIFT_SDC) $($*_VIEWS) flow/kit.tcl flow/corners.tcl flow/global_route.tcl $($*_CTS_SCRIPTS)
 
 $(BUILD)/%/5_route.sum: $(BUILD)/%/5_1_grt.odb FORCE
 	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*))
@@ -164,7 +164,10 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum $(BOTH_CORNER_LIBS)
 # global routing and the repair that its wires call for
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.sum $(BOTH_CORNER_LIBS)
 	@echo "$*: global routing"
-	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call grt_env,$*) $(OPENROAD_BACKEND) flow/global_route.tcl,$(@D)/logs/5_1_grt.log)
+	$(if $($*_TRUNK_STEP),@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call grt_env,$*) $(OPENROAD_BACKEND) \
+	  flow/trunk_balance.tcl,$(@D)/logs/5_0_trunk.log))
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call grt_env,$*) \
+	  GRT_START=$(if $($*_TRUNK_STEP),4_2_trunk,4_cts) $(OPENROAD_BACKEND) flow/global_route.tcl,$(@D)/logs/5_1_grt.log)
 	@$(call log_lines,$* global route,^Total |GRT-0018|RSZ-0032|RSZ-0062|Design area,$(@D)/logs/5_1_grt.log)
 
 # detailed routing

@@ -43,7 +43,8 @@ report_clock_skew -scenes ss > $reports/4_cts_skew_before_repair.txt
 # slew and load first, with the test controls free as in placement so that the scan enable net is buffered
 set test_ports [get_ports $::env(TEST_PORTS)]
 unset_case_analysis $test_ports
-repair_design
+set repair_args [expr {[info exists ::env(REPAIR_ARGS)] ? $::env(REPAIR_ARGS) : {}}]
+repair_design {*}$repair_args
 set_case_analysis 0 $test_ports
 
 # Setup and hold at both corners in func, then hold in shift, whose own case analysis turns on the scan paths.

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(BUILD)/4_cts.odb
+read_db $::env(BUILD)/$::env(GRT_START).odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -24,7 +24,8 @@ estimate_parasitics -global_routing
 set test_ports [get_ports $::env(TEST_PORTS)]
 global_route -start_incremental
 unset_case_analysis $test_ports
-repair_design
+set repair_args [expr {[info exists ::env(GRT_REPAIR_ARGS)] ? $::env(GRT_REPAIR_ARGS) : {}}]
+repair_design {*}$repair_args
 set_case_analysis 0 $test_ports
 repair_timing -setup -skip_last_gasp
 unset_dont_use $::env(HOLD_CELLS)
@@ -38,6 +39,13 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_in
 global_connect
 check_supplies
 estimate_parasitics -global_routing
+if {[info exists ::env(TRUNK_STEP)]} {
+  source $::env(FLOW_DIR)/sram_clocks.tcl
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  set trunk_log [open $reports/5_1_grt_trunk.txt a]
+  report_trunk $trunk_log
+  close $trunk_log
+}
 report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_hold.txt
 log_figures global_route "wall [expr {[clock seconds] - $start}] s\n"

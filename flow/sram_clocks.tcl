@@ -46,7 +46,7 @@ proc top_flop_clocks {} {
   return $pins
 }
 
-# a cell at a legal spot near (x, y), moved south out of any macro that covers it
+# a cell at a legal spot near (x, y), moved to the nearest side of any macro that covers it
 proc free_spot {x y} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -54,7 +54,15 @@ proc free_spot {x y} {
     set box [$inst getBBox]
     set margin [expr {3 * $dbu}]
     if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
-      set y [expr {[$box yMin] - $margin}]
+      set sides [list [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+        [list [expr {[$box xMax] + $margin - $x}] [expr {[$box xMax] + $margin}] $y] \
+        [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+        [list [expr {[$box yMax] + $margin - $y}] $x [expr {[$box yMax] + $margin}]]]
+      # beside a tile only in the band, since the channels between tiles have no rows
+      if {[$box getDX] > 20 * $dbu} {
+        set sides [lrange $sides 2 3]
+      }
+      lassign [lindex [lsort -real -index 0 $sides] 0] shift x y
     }
   }
   return [list $x $y]
@@ -208,7 +216,8 @@ proc attach_clocks {reports} {
   set delayed 0
   foreach pass {1 2 3} {
     set mean [mean_arrival $flops]
-    set count [expr {max(0, int(round(($target - $mean) / 25.0)))}]
+    # with leaf balancing the root stays short of the target, since early leaves can be padded and late ones not
+    set count [expr {max(0, int([info exists ::env(CLOCK_BALANCE)] ? floor(($target - $mean) / 25.0) : round(($target - $mean) / 25.0)))}]
     puts $log [format "pass %d: top flops' mean %.1f ps, %d root buffers" $pass $mean $count]
 
     # each new buffer goes between the root and everything on it but the trunk
@@ -227,6 +236,12 @@ proc attach_clocks {reports} {
   }
   set top_mean [mean_arrival $flops]
   puts $log [format "top flops' mean %.1f ps after %d root buffers" $top_mean $delayed]
+  if {[info exists ::env(CLOCK_BALANCE)]} {
+    source $::env(FLOW_DIR)/clock_balance.tcl
+    balance_leaves $target $log
+    set top_mean [mean_arrival $flops]
+    puts $log [format "top flops' mean %.1f ps after balancing" $top_mean]
+  }
 
   # Each SRAM is clocked SRAM_CLOCK_LEAD before the top flops' mean. Its inputs need 50 ps of hold at every corner
   # and come from the arbiter's slot registers through a few gates, so an SRAM clocked with those registers needs about

@@ -6,12 +6,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # M7 straps over the whole die, an M8 and M9 mesh above
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
-# the kit's default via arrays between M6 and M9 break cut spacing
+# The SRAMs draw most of the band's current, and a mesh of 1.6 um straps at 21.6 um dropped 3.9% at the band's
+# middle. M8 and M9 carry no signals, so they are filled close to the deck's 2 um width limit and 1 um spacing.
+add_pdn_stripe -grid core -layer M8 -width 1.98 -spacing 1.62 -pitch 7.2 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.98 -spacing 1.62 -pitch 7.2 -offset 2.0
+
+# the kit's default via arrays from M6 up break cut spacing (V6 at 34 nm against 45)
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -45,9 +45,23 @@ vbp_top_CTS_BUFFER := BUFx12_ASAP7_75t_L
 vbp_top_CTS_CLUSTER_SIZE := 20
 vbp_top_CTS_CLUSTER_DIAMETER := 40
 vbp_top_CTS_DETACH := fakeram7_256x32 vbp_tile
-vbp_top_CTS_SCRIPTS := flow/sram_clocks.tcl
-# SRAM inputs need 50 ps of hold, so the SRAMs are clocked this far before the top's flops (flow/sram_clocks.tcl)
-vbp_top_SRAM_CLOCK_LEAD := 50
+vbp_top_CTS_SCRIPTS := flow/sram_clocks.tcl flow/clock_balance.tcl flow/trunk_balance.tcl
+# Run 8 clocked the SRAMs 50 ps before the top's flops for their inputs' 50 ps of hold, which put them 70 ps ahead of
+# the tiles' earliest flops. The flat skew limit takes them in, so they now go with the flops and hold repair pads their
+# inputs.
+vbp_top_SRAM_CLOCK_LEAD := 0
+# leaf balancing of the top's tree, and a buffer of its own for a register whose clock pin is slower than this (ps, SS
+# estimate) against sign-off's 60 ps at TT (flow/clock_balance.tcl)
+vbp_top_CLOCK_BALANCE := 1
+vbp_top_CLOCK_SINK_SLEW := 50
+# Run 8's extracted slews came out above repair's estimate, worst on lockup latches driving 120 to 290 um of scan
+# connection, so repair keeps a margin and breaks long wires.
+vbp_top_REPAIR_ARGS := -slew_margin 25 -max_wire_length 150
+# long wires are broken once, after the tree
+vbp_top_GRT_REPAIR_ARGS := -slew_margin 25
+# tile clock pins balanced on global-route parasitics, at about this many ps a BUFx4 in front of a pair buffer (SS).
+# Three buffers moved the east pins from 224 to 311 ps in a trial of run 9.
+vbp_top_TRUNK_STEP := 29
 vbp_top_HOLD_MARGIN := 10
 
 # routing and stream
