@@ -221,8 +221,23 @@ endmodule
 bench_root = Path(arguments.bench_root).resolve()
 simulator_folder = work / "simulator"
 simulator = simulator_folder / "power_sim"
-sources = [models / "cells.v", models / "clock_gate.v", models / "sram.v", netlists / "vbp_tile.v",
-           netlists / "vbp_top.v", bench_root / "tb" / "vbp_tb.sv", root / "scripts" / "power_harness.sv"]
+
+# Verilator 5.046 stops with an internal error (V3Localize, AstVarRef not under function) at a fork of the
+# testbench when it traces the final netlists as they are. It builds when the testbench's own variables, which the
+# power figures do not use, are left out of the trace and vbp_top is kept as its own module with all its nets public.
+# The lines of the instance stay traced, because the nets of vbp_top are traced only where its instance is.
+bench = bench_root / "tb" / "vbp_tb.sv"
+bench_lines = bench.read_text().splitlines()
+first = next(index for index, line in enumerate(bench_lines, 1) if re.match(r"\s*vbp_top\s+dut\b", line))
+last = next(index for index, line in enumerate(bench_lines, 1) if index > first and re.match(r"\s*\);", line))
+write(models / "tracing.vlt", "\n".join([
+    "`verilator_config",
+    'tracing_off -file "%s" -lines 1-%d' % (bench, first - 1),
+    'tracing_off -file "%s" -lines %d-%d' % (bench, last + 1, len(bench_lines)),
+    'no_inline -module "vbp_top"',
+    'public_flat_rd -module "vbp_top" -var "*"']) + "\n")
+sources = [models / "tracing.vlt", models / "cells.v", models / "clock_gate.v", models / "sram.v",
+           netlists / "vbp_tile.v", netlists / "vbp_top.v", bench, root / "scripts" / "power_harness.sv"]
 if not simulator.exists() or any(source.stat().st_mtime > simulator.stat().st_mtime for source in sources):
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "--top-module", "power_harness", "--Mdir",
