@@ -32,7 +32,7 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 | SLVT share | at most 25% | 0% (tile), 0.3% (top, after the ECO) (`scripts/slvt_share.py` on the final databases) | runs/tile-r11, runs/top-r08 | 59f42c2, 1312c62 |
 | Flops behind clock gates | at least 92% | 99.9% (tile), 97.5% (top) in the synthesized netlists (`scripts/gated_flops.py`) | runs/tile-r11, runs/top-r08 | d439dd4 |
 | Static IR drop | 0.5% tile, 2.5% top | tile: passes sign-off's `ir` check; top: 3.89% on VDD and 3.78% on VSS at the band's middle, missed | runs/tile-r11, runs/top-r08 | 59f42c2, 1312c62 |
-| Idle and two-lane power | 15% and 40% of full load | not measured on the final netlists, since Verilator stops with an internal error on the bench (signoff/pending); 3.6% and 29.5% on the placed top of run 5 (estimate) | scripts/power_ratios.py | 315d6ac |
+| Idle and two-lane power | 15% and 40% of full load | idle 5.6% and two lanes 31.4% of the workload's standard-cell power on the final netlists of top run 8 and tile run 11 with their parasitics (`scripts/power_ratios.py`; SRAM power, an estimate, is left out) | runs/top-r08 | 90afa9f |
 | Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops, shift passes on the routed tile; top: 16 chains of 45 to 2,065 flops with 31 lockup latches, shift passes through all 16 on the final netlist and fails on a copy with two SI connections swapped | runs/tile-r11, runs/top-r08 | 59f42c2, 1312c62 |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks); top: SIGNOFF FAIL, 23 checks pass and equiv, rtl, IR drop, DRC, clocks and electrical fail (signoff/pending) | runs/tile-r11, runs/top-r08 | 59f42c2, 1312c62 |
 
@@ -76,10 +76,9 @@ rebuilds both levels from a clean checkout to GDS and runs `signoff run` at each
 the scan shift through every chain at both levels (`scan-shift`, `top-scan-shift`), flat timing at SS and FF in both
 modes (`flat-timing`), insertion delay and skew from the `clk` port to every flop and SRAM clock pin
 (`clock-tree`), the power ratios of the idle, two_lane and workload runs on the final netlists (`power-ratios`), the
-checks of gated flops, SLVT share, channels and tile utilization (`checks`) and the reset simulation. The power ratios
-fail to run at present (signoff/pending). It takes several
+checks of gated flops, SLVT share, channels and tile utilization (`checks`) and the reset simulation. It takes several
 hours. The project's scripts are shown to fail on a bad input by `make check-faults` and `make timing-faults` (both
-run on the final inputs of tile run 11 and top run 8) and `make power-faults`, which stops as the power ratios do.
+run on the final inputs of tile run 11 and top run 8) and `make power-faults` (on top run 8's final netlists).
 
 Other targets: the stages of each level (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
 `tile-views`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`), `make pictures`, `make cases`
