@@ -76,6 +76,8 @@ vbp_top_STREAMS := $(BUILD)/vbp_tile/final.gds $(SLVT_GDS) $(RVT_GDS)
 # the routed top swaps cells to SLVT on paths that miss setup and to RVT on paths short of hold (flow/vt_eco.tcl)
 # before fill
 vbp_top_VT_ECO := 1
+# ps of setup kept on paths from input ports, whose budgets sign-off measures from another register
+vbp_top_VT_PORT_SETUP_MARGIN := 30
 vbp_top_EMPTY_CELLS := fakeram7_256x32
 # the top's via cells are renamed in its stream, since the tile's stream has via cells of the same names
 vbp_top_OWN_VIAS := 1

@@ -100,10 +100,21 @@ proc data_cells {path_end} {
 puts $log "before: [slacks]"
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_vt_eco_electrical_before.txt
 
-# setup: every cell on the data part of each path that misses at SS, in rounds until none is left or none can swap
+# Paths that miss setup at SS, and paths from input ports within the port margin: sign-off measures the ports' budgets
+# from another register, and on top run 9 a port path at 0 ps here missed by 3.2 ps there.
+set port_margin [expr {[info exists ::env(VT_PORT_SETUP_MARGIN)] ? $::env(VT_PORT_SETUP_MARGIN) : 0}]
+proc setup_ends {limit} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $limit -sort_by_slack] {
+    if {[$path_end slack] < 0 || [starts_at_port $path_end]} { lappend ends $path_end }
+  }
+  return $ends
+}
+
+# setup: every cell on the data part of each such path, in rounds until none is left or none can swap
 for {set round 1} {$round <= 8} {incr round} {
-  set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack]
+  set ends [setup_ends $port_margin]
   set count 0
   foreach path_end $ends {
     foreach inst [data_cells $path_end] {
@@ -162,7 +173,7 @@ proc hold_pass {mode} {
     }
   }
   set fast 0
-  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [setup_ends $::port_margin] {
     foreach inst [data_cells $path_end] {
       if {[reason_of $inst] eq "hold"} {
         incr fast [undo $inst]

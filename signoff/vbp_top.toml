@@ -63,9 +63,9 @@ reason = "the write request, its acknowledge and the core reset each cross throu
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring.ring_out_data[7]"]
+from = ["u_ring.ring_out_data"]
 to = ["scan_out"]
-reason = "scan_out[0] ends scan chain 0, which holds the ring node's ring_clk flops; the tester reads it in shift mode on ring_clk, and in functional mode it carries no data"
+reason = "scan_out[0] ends scan chain 0, which holds the ring node's ring_clk flops and ends on a bit of ring_out_data that placement picks; the tester reads it in shift mode on ring_clk, and in functional mode it carries no data"
 
 [[crossing]]
 scheme = "qualified"
