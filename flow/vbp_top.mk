@@ -78,6 +78,8 @@ vbp_top_STREAMS := $(BUILD)/vbp_tile/final.gds $(SLVT_GDS) $(RVT_GDS)
 vbp_top_VT_ECO := 1
 # ps of setup kept on paths from input ports, whose budgets sign-off measures from another register
 vbp_top_VT_PORT_SETUP_MARGIN := 30
+# cells that sign-off's timing names for SLVT, one a line
+vbp_top_VT_LISTED := flow/vbp_top_vt_listed.txt
 vbp_top_EMPTY_CELLS := fakeram7_256x32
 # the top's via cells are renamed in its stream, since the tile's stream has via cells of the same names
 vbp_top_OWN_VIAS := 1

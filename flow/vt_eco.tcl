@@ -98,6 +98,19 @@ proc data_cells {path_end} {
 }
 
 puts $log "before: [slacks]"
+
+# cells that sign-off's timing names, with their reasons, where the flow's own port budgets differ from sign-off's
+if {[info exists ::env(VT_LISTED)]} {
+  set listed [open $::env(VT_LISTED)]
+  foreach line [split [read $listed] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set name [lindex $line 0]
+    set cell [get_cells $name]
+    if {$cell eq "" || ![swap $cell setup]} { error "vt_eco: listed cell $name can't swap to SLVT" }
+    puts $log "listed: $name to SLVT"
+  }
+  close $listed
+}
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_vt_eco_electrical_before.txt
 
 # Paths that miss setup at SS, and paths from input ports within the port margin: sign-off measures the ports' budgets

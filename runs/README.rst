@@ -208,6 +208,16 @@ record says otherwise. Each run has a record in this folder.
      - 0
      - 0 (router); sign-off's routing check passes
      - 64,104 with macros
+   * - top-r09
+     - d59c6d5 to routing, 7cd9ca3 ECO and final
+     - vbp_top
+     - routed, threshold-voltage ECO, filled, GDS, sign-off (not signed off)
+     - -3.2 at sign-off (top_r09a); flat -51.5 on port paths
+     - -0.003
+     - +1.2 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off's DRC and routing checks pass
+     - 64,329 with macros
 
 Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their
 netlists are not kept. Hold, overflow and DRC count come from the clock tree and routing stages. Tile run 9's DRC count
