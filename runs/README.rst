@@ -209,11 +209,11 @@ record says otherwise. Each run has a record in this folder.
      - 0 (router); sign-off's routing check passes
      - 64,104 with macros
    * - top-r09
-     - d59c6d5 to routing, 7cd9ca3 ECO and final
+     - d59c6d5 to routing, 96bf86f ECO and final
      - vbp_top
-     - routed, threshold-voltage ECO, filled, GDS, sign-off (not signed off)
-     - -3.2 at sign-off (top_r09a); flat -51.5 on port paths
-     - -0.003
+     - routed, threshold-voltage ECO, filled, GDS, sign-off (SIGNOFF OPEN, not signed off)
+     - +13.6 at sign-off (top_r09d); flat -34.7 on port paths
+     - 0
      - +1.2 at FF (sign-off)
      - 0
      - 0 (router); sign-off's DRC and routing checks pass

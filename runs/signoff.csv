@@ -24,7 +24,7 @@ vbp_top,hold_slack_ns,0.001197
 vbp_top,max_delays_ns,11.176
 vbp_top,period_ns,1.176
 vbp_top,power_mw,124.539
-vbp_top,setup_slack_ns,-0.003352
+vbp_top,setup_slack_ns,0.013588
 vbp_top,synth_cells,35029
 vbp_top,timed_endpoints,32008
 vbp_top,wire_length_um,626875

@@ -160,4 +160,47 @@ build/signoff/vbp_top_r09b``, run top_r09b)::
 
 IR drop (1.13% and 1.36%), DRC, LVS, routing, electrical and crossings pass. The second pass did not reach the failing
 path: its cells were untouched, since the flow's own timing, with its own reference register for the port, puts the
-path more than 30 ps inside. Hold at FF is +1.2 ps in both modes. The setup row now stands in signoff/pending.
+path more than 30 ps inside. Hold at FF is +1.2 ps in both modes.
+
+Third pass. The ECO now reads a committed list of cells that sign-off's timing names (``flow/vbp_top_vt_listed.txt``):
+the path's last three cells (an AO32, the BUFx4 that drives 40 loads and a NOR2) go to SLVT before the other swaps, so
+that the hold pass leaves them alone. Its report::
+
+    listed: u_llr_out/_17588_ to SLVT
+    listed: u_llr_out/place5703 to SLVT
+    listed: u_llr_out/_17611_ to SLVT
+    hold in func: 0 SLVT swaps taken back, 133 endpoints under the margin and 201 port paths under 45 ps, 361 cells
+    to RVT, 3 of them back for setup
+    hold in shift: 0 SLVT swaps taken back, 0 endpoints under the margin and 6 port paths under 45 ps, 9 cells to RVT
+
+The layout went through fill and GDS again, and a sign-off run on it (top_r09c, stopped after its slack check) found
+no setup or hold miss; it failed slack only on the setup row of signoff/pending, under which nothing failed, so the row
+left the list and the run was made again as top_r09d (below).
+
+Sign-off of the third pass (``signoff run signoff/vbp_top.toml --record --out build/signoff/vbp_top_r09d``, run
+top_r09d, commit 96bf86f)::
+
+    SIGNOFF OPEN vbp_top (not signed off): 26 passed; open: equiv, rtl, clocks
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 1.1291 % (at most 2.5), 7.9 mV at u_arbiter/g_bank[11].u_bank/place5434
+            drop/VSS: 1.3599 % (at most 2.5), 9.52 mV at delaybuf_16_clk
+    OPEN  clocks       13 of 16 items passed
+            port_skew/func/SS/clk: 0.060229 ns (at most 0.0588), u_sample_in/write_pointer[0]$_SDFF_PN0_/CLK at 0.4186
+            slew/func/TT: 69.043 ps (at most 60), scan_lockup_20/CLK; 2 of 7046 pins over
+
+Setup is +13.6 ps at SS (``llr_tready`` into the sequencer's track gate) and hold +1.2 ps at FF, in both modes. Every
+check that fails is on signoff/pending: the two clock items above and the tool rows of equiv and rtl. The project's
+scripts on top_r09d's netlists and on the final databases: flat func setup -34.7 ps on 16 port paths (hold +1.2 ps,
+shift passes), top scan shift passes through all 16 chains and fails on the copy with two SI connections swapped,
+SLVT share 0.0% (11 of 44,073 cells), flops behind clock gates 97.5%, channels 10.02 um, and the power ratios idle
+5.6% and two lanes 31.6% of full load (``make power-ratios`` on the final netlists of the third pass). The scan shift
+ran on the second pass's netlist, which differs from the third in the flavour of three cells.
+
+The flat clock figures on top_r09d's netlists and parasitics are those of top_r09a above (insertion 418.6 to
+578.4 ps, skew 159.8 ps at SS), since no clock cell changed after that. The top's tree was aimed at the
+tiles' arrival on placement estimates, before the trunk's buffers moved the tiles 55 ps later; that, and the clock
+slew of the two lockup latches, are for the next build of the top.
+
+.. image:: top-r09-route.png
+   :width: 480
