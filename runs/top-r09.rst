@@ -204,3 +204,21 @@ slew of the two lockup latches, are for the next build of the top.
 
 .. image:: top-r09-route.png
    :width: 480
+
+Equivalence with the tiles' scan inputs held
+--------------------------------------------
+
+The equiv and rtl items on signoff/pending were all on the tiles' 30 scan inputs that the top's scan stitching
+rewires after placement: equiv:macros and rtl:macros directly, and rtl:outputs and rtl:registers because, with those
+inputs driven from the top's flops in the final netlist and from the scan ports in the RTL, the check stopped pairing
+the registers that synthesis had merged. Inside a tile a scan input reaches only the scan input of its chain's first
+flop, which the tile's scan_en (the top's, held at 0 in functional mode) leaves unselected. The top's [[inserted]]
+entry now holds "u_tile*/scan_in*" at 0 with scan_en and test_mode, and both checks pass on top run 9's final
+layout (``signoff run signoff/vbp_top.toml --only equiv,rtl --out build/signoff/vbp_top_r09e``, run top_r09e)::
+
+    PASS  equiv        6 of 6 items passed, 48 s
+            note: compared only with scan_en = 0, test_mode = 0, u_tile*/scan_in* = 0
+    PASS  rtl          6 of 6 items passed, 95 s
+            note: compared only with scan_en = 0, test_mode = 0, u_tile*/scan_in* = 0
+
+The four rows (equiv:macros, rtl:macros, rtl:outputs, rtl:registers) left signoff/pending. The RTL is unchanged.

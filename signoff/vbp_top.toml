@@ -24,11 +24,13 @@ lef = "build/vbp_tile/views/vbp_tile.lef"
 gds = "build/vbp_tile/final.gds"
 lib = { slow = "build/vbp_tile/views/vbp_tile_SS.lib", typical = "build/vbp_tile/views/vbp_tile_TT.lib", fast = "build/vbp_tile/views/vbp_tile_FF.lib" }
 
+# The top's scan stitching rewires the tiles' scan inputs after placement. Inside a tile each one reaches only the
+# scan input of its chain's first flop, which the tile's scan_en (the top's, held at 0 here) leaves unselected.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan chains are stitched after placement, through the top's flops and the tiles' scan inputs"
 
 [[allow]]
 what = "unread_input"

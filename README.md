@@ -12,7 +12,8 @@ The RTL is frozen at commit d439dd4, the last functional change; a later change 
 specification describes. `make signoff` takes both levels to GDS and runs the sign-off and the project's own scripts.
 The tile is signed off (SIGNOFF PASS, tile run 11). The top is routed to GDS with a threshold-voltage ECO (top run 9),
 and sign-off gives SIGNOFF OPEN: 26 checks pass, timing, IR drop, DRC and LVS among them, and what fails is listed
-as open, namely sign-off's clock slew (2 pins) and port skew (1.4 ps over) and the equivalence checks' tool items. It
+as open, namely sign-off's clock slew (2 pins) and port skew (1.4 ps over); equiv and rtl pass since the tiles'
+scan inputs are held in functional mode (top_r09e). It
 is not signed off, and the flat clock skew and flat setup on the top's port paths are missed too. The open items are listed in `signoff/pending`.
 
 ## Targets
@@ -34,7 +35,7 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 | Static IR drop | 0.5% tile, 2.5% top | tile: passes sign-off's `ir` check; top: 1.13% on VDD and 1.36% on VSS, fed at the modeled bumps (sign-off's `ir` check) | runs/tile-r11, runs/top-r09 | 59f42c2, 96bf86f |
 | Idle and two-lane power | 15% and 40% of full load | idle 5.6% and two lanes 31.6% of the workload's standard-cell power on the final netlists of top run 9 and tile run 11 with their parasitics (`scripts/power_ratios.py`; SRAM power, an estimate, is left out) | runs/top-r09 | 96bf86f |
 | Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops, shift passes on the routed tile; top: 16 chains of 45 to 2,065 flops with 31 lockup latches, shift passes through all 16 on the final netlist and fails on a copy with two SI connections swapped | runs/tile-r11, runs/top-r09 | 59f42c2, 96bf86f |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks); top: SIGNOFF OPEN, 26 checks pass and equiv, rtl and clocks are open (tool rows for the first two, port skew and clock slew for clocks, signoff/pending) | runs/tile-r11, runs/top-r09 | 59f42c2, 96bf86f |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks); top: SIGNOFF OPEN, 26 checks pass and clocks is open (port skew and clock slew, signoff/pending); equiv and rtl pass on the same layout with the tiles' scan inputs held in functional mode (run top_r09e, runs/top-r09) | runs/tile-r11, runs/top-r09 | 59f42c2, 96bf86f |
 
 ## Layout of the repository
 
