@@ -456,18 +456,28 @@ clock pin of both levels. They are shared out as below.
      - 595 ps
      - 100 ps
 
-The tiles' clock pins are fed by a trunk of their own. A BUFx24 below the clock pin drives a BUFx24 for each half of the
-band, and each of those drives a BUFx16f for each pair of facing tiles, which drives the two clock pins. The tree builder
-then builds the top's own tree, from the same root buffer to the top's flops and clock gates, with the tile and SRAM
-clock pins taken off. A chain of buffers at the root of that tree delays the top's flops to the tiles' mean arrival at
-their flops, which is the tile pins' arrival plus the middle of the insertion range in the tile's timing view, so that a
-path between tile and top sees the skew of one tree. Each SRAM clock pin is then driven by a buffer of its own, placed
-beside an ungated net of the top's tree, and padded to 50 ps before the top flops' mean arrival. The SRAM's inputs need
-50 ps of hold at every corner and come from the arbiter's slot registers through a few gates, so the lead saves the
-hold buffers that would otherwise crowd its pins, while those paths keep several hundred ps of setup. The buffer is
-needed because the SRAM's clock pin loads 25 fF, as much as a leaf net's flops together: hung straight on leaf nets,
-four SRAMs slowed one net of the top's tree by 113 ps. The tree builder alone would balance the tiles' internal
-insertion by delaying every other sink, which put the top's flops near 750 ps in a trial on the placed top.
+The tiles' clock pins are fed by a trunk of their own. A BUFx24 below the clock pin drives a BUFx24 in the middle of
+the band, which drives a BUFx24 for each half of the band, and each of those drives a BUFx16f for each pair of facing
+tiles, which drives the two clock pins. The trunk's nets are routed at double width and spacing on M4 to M7: without
+that rule, global routing took the net that feeds both halves down to M2 and M3, and one half arrived 50 ps after the
+other. The tree builder then builds the top's own tree, from the same root buffer to the top's flops and clock gates,
+with the tile and SRAM clock pins taken off. Buffers at the root of that tree delay the top's flops towards the tiles'
+mean arrival at their flops, which is the tile pins' arrival plus the middle of the insertion range in the tile's
+timing view, so that a path between tile and top sees the skew of one tree, and early leaves get buffers in front of
+their drivers (``flow/clock_balance.tcl``). Each SRAM clock pin is driven by a buffer of its own, hung on an
+ungated net of the top's tree and padded to the top flops' mean arrival; before global routing that buffer moves beside
+the SRAM's clock pin, so that the long wire from the tap is a clock net between buffers on M4 to M7 rather than the
+SRAM's own net among the signals. Its inputs' hold (50 ps at every corner) is mended by hold repair at its pins. The buffer is needed because the SRAM's clock pin loads 25 fF, as much as a leaf
+net's flops together: hung straight on leaf nets, four SRAMs slowed one net of the top's tree by 113 ps. The tree
+builder alone would balance the tiles' internal insertion by delaying every other sink, which put the top's flops near
+750 ps in a trial on the placed top.
+
+Placement estimates do not place the sinks closely enough for the 100 ps limit, so the clock is balanced again on
+global-route parasitics, which put top run 9's registers 33 ps (standard deviation 11 ps) and its tile pins 32 to 44 ps
+after their extracted arrival, the two about alike. There the trunk's pairs are padded to the latest, register clock
+pins slower than 55 ps get a buffer of their own, and every leaf whose earliest sink lies more than 80 ps (late, SS)
+before the tiles' latest flop is padded, with buffers in front of the whole trunk first where the top's latest sink
+lies more than 80 ps after the tiles' earliest flop (``flow/trunk_balance.tcl``).
 
 Inside the tile the tree builder balances the three ungated flops against the gated branches with a chain of delay
 buffers, which overshoots by about 40 ps. Buffers of that chain are taken out while each removal brings those flops

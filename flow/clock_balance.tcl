@@ -120,6 +120,29 @@ proc balance_leaves {target log} {
     if {!$removed} break
   }
 
+  # A driver that feeds other clock cells besides registers (the tree builder's upper buffers) is not padded below, and
+  # run 9's earliest registers sat on such drivers (444 to 475 ps against a mean of 510 ps, extracted). Where they are
+  # early, its registers move behind a buffer of their own, which the passes below pad like any other leaf.
+  estimate_parasitics -placement
+  set split_leaves 0
+  dict for {name terms} [leaf_groups] {
+    set driver [$block findInst $name]
+    if {![regexp {^(BUF|ICG)} [[$driver getMaster] getName] cell]} continue
+    set input [$driver findITerm [expr {$cell eq "ICG" ? "CLK" : "A"}]]
+    if {[clock_source [$input getNet]] ne "clk"} continue
+    set output [[$driver findITerm [expr {$cell eq "ICG" ? "GCLK" : "Y"}]] getNet]
+    set loads [input_loads $output]
+    if {[llength [lmap term $loads { if {[dummy_load $term]} continue else { set term } }]] == [llength $terms]} continue
+    set mean [mean_of [lmap term $terms { pin_arrival $term }]]
+    if {$target - $mean < 25.0} continue
+    set xs [lmap term $terms { lindex [term_location $term] 0 }]
+    set ys [lmap term $terms { lindex [term_location $term] 1 }]
+    buffer_before $output $terms clock_leaf_split_$split_leaves BUFx4_ASAP7_75t_L [mean_of $xs] [mean_of $ys]
+    puts $log [format "%d registers of %s, at a mean of %.1f ps, behind clock_leaf_split_%d" [llength $terms] $name \
+      $mean $split_leaves]
+    incr split_leaves
+  }
+
   # Early leaves get buffers between their driver and its parent net, a first pass for half the gap at 18 ps a buffer
   # and a second at the step that the first measured, since no buffer is taken out again. Only drivers whose loads
   # are all registers are padded, so that no clock gate's subtree moves with them.
@@ -164,7 +187,10 @@ proc balance_leaves {target log} {
   puts $log [format "leaf padding: %d buffers, %d of them in the second pass" $padded $second]
 
   # Sign-off holds clock pins to 60 ps at TT. Registers far out on a leaf net, such as the lockup latches at the
-  # tiles' edges, are moved to a buffer of their own beside them.
+  # tiles' edges, are moved to a buffer of their own beside them. Leaf nets are routed on M2 and M3, so their slews
+  # are estimated with the platform's clock wire (51 ohm/um) and not with the trunks' M5: on M5, run 9 found every
+  # pin under 50 ps, and routed, a lockup latch had 75 ps at SS and 69 ps at TT.
+  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   set split 0
   dict for {name terms} [leaf_groups] {
@@ -201,6 +227,7 @@ proc balance_leaves {target log} {
     }
   }
 
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set times {}
   dict for {name terms} [leaf_groups] {
@@ -224,33 +251,250 @@ proc balance_trunk {log} {
   }
   set latest [tcl::mathfunc::max {*}[dict values $pairs]]
   set padded 0
-  set cells {}
-  set nets {}
   dict for {name mean} $pairs {
     set count [expr {int(floor(($latest - $mean) / $::env(TRUNK_STEP) + 0.5))}]
     set inst [$block findInst $name]
-    lassign [term_location [$inst findITerm A]] x y
     for {set n 0} {$n < $count} {incr n} {
-      set input [[$inst findITerm A] getNet]
-      unset_dont_touch [get_nets [$input getName]]
-      unset_dont_touch [get_cells $name]
-      set output [buffer_before $input [list [$inst findITerm A]] tile_clock_pad_$padded BUFx4_ASAP7_75t_L $x $y]
-      lappend cells $name tile_clock_pad_$padded
-      lappend nets [$input getName] [$output getName]
+      pad_before $inst tile_clock_pad_$padded
       incr padded
     }
     puts $log [format "%s: tile pins at a mean of %.1f ps, %.1f ps before the latest pair, %d buffers in front" \
       $name $mean [expr {$latest - $mean}] $count]
   }
+  return $latest
+}
 
-  # global_connect leaves dont-touch cells alone, so the supplies come first
+# global_connect leaves dont-touch cells alone, so the supplies come first
+proc hold_trunk {} {
   global_connect
-  foreach cell $cells { set_dont_touch [get_cells $cell] }
-  foreach net $nets { set_dont_touch [get_nets $net] }
+  foreach name [lsort -unique $::trunk_cells] {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setDoNotTouch 1
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND}} {
+        [$term getNet] setDoNotTouch 1
+      }
+    }
+  }
 }
 
 proc report_trunk {log} {
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == vbp_tile"] -filter "name == clk"] {
     puts $log [format "%s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
+
+# A BUFx4 between a clock net and some of its loads. Inside the global route stage, ahead of repair, it is inserted by
+# the resizer, since repair stopped with EST-0104 (inconsistent parasitics state) after buffers created in OpenDB.
+proc clock_buffer {net loads name x y} {
+  if {![info exists ::resizer_buffers]} {
+    return [buffer_before $net $loads $name BUFx4_ASAP7_75t_L $x $y]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pins [lmap term $loads { get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]" }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_clk
+  # the resizer may number the names that it is given, so the new net is found at a load
+  set output [[lindex $loads 0] getNet]
+  $output setSigType CLOCK
+  # The new net takes the parent's non-default rule, and the incremental route then stopped on it with GRT-0183 (heap
+  # underflow during 3D maze routing); a leaf pad's net is short and keeps the default rule.
+  $output setNonDefaultRule NULL
+  return $output
+}
+
+# the first name with this prefix and a number that no instance has
+proc next_free {prefix} {
+  set n 0
+  while {[[ord::get_db_block] findInst $prefix$n] ne "NULL"} { incr n }
+  return $prefix$n
+}
+
+# A buffer in front of a clock cell's input on the same spot, with the cell and its input net freed of dont_touch
+proc pad_before {inst name} {
+  set cell [[$inst getMaster] getName]
+  set input [$inst findITerm [expr {[string match "ICG*" $cell] ? "CLK" : "A"}]]
+  $inst setDoNotTouch 0
+  [$input getNet] setDoNotTouch 0
+  lassign [term_location $input] x y
+  set output [clock_buffer [$input getNet] [list $input] $name $x $y]
+  # the trunk's and the SRAMs' clock cells stay out of repair (hold_trunk)
+  if {[regexp {^(clock_root|tile_clock_|sram_clock_)} [$inst getName]]} {
+    lappend ::trunk_cells [$inst getName] [[[$output getFirstOutput] getInst] getName]
+  }
+  return $output
+}
+
+# The clock port's sinks on the top after the trunk's padding, on global-route parasitics. Run 9 balanced its leaves on
+# placement estimates before the trunk was padded, and its top registers came out 418.6 to 539.4 ps (extracted, SS)
+# against the tiles' 501.2 to 578.4 ps. On global-route parasitics its registers read 33 ps (sd 11 ps) and its tile
+# pins 32 to 44 ps after the extracted figures, so the two are compared here on one footing. The tiles' flops lie at
+# their pin's arrival plus the insertion range of the tile's SS view. Every leaf whose earliest register or SRAM pin
+# lies more than CLOCK_WINDOW before the tiles' latest flop gets buffers in front of its driver; where the top's
+# latest register lies more than CLOCK_WINDOW after the tiles' earliest flop, the whole trunk gets buffers first.
+proc balance_routed {pin_arrival log} {
+  set block [ord::get_db_block]
+  set window $::env(CLOCK_WINDOW)
+  set step $::env(LEAF_STEP)
+  lassign [tile_insertion] tile_min tile_max
+
+  # top registers on clk by driver, SRAM clock pins by their driver
+  set groups [dict create]
+  dict for {name terms} [leaf_groups] {
+    if {[clock_source [[lindex $terms 0] getNet]] ne "clk"} continue
+    dict set groups $name [lmap term $terms { pin_arrival $term }]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
+    set term [$inst findITerm clk]
+    set driver [[[$term getNet] getFirstOutput] getInst]
+    dict lappend groups [$driver getName] [pin_arrival $term]
+  }
+  set all [concat {*}[dict values $groups]]
+  set top_min [tcl::mathfunc::min {*}$all]
+  set top_max [tcl::mathfunc::max {*}$all]
+  puts $log [format "top sinks %.1f to %.1f ps, tile pins %.1f ps, tile flops %.1f to %.1f ps, window %.1f ps" \
+    $top_min $top_max $pin_arrival [expr {$pin_arrival + $tile_min}] [expr {$pin_arrival + $tile_max}] $window]
+
+  # the trunk moves all tiles later where the top's latest sinks lie beyond the window
+  set late [expr {$top_max - ($pin_arrival + $tile_min + $window)}]
+  set trunk_pads [expr {$late > 0 ? int(ceil($late / $::env(TRUNK_STEP))) : 0}]
+  for {set n 0} {$n < $trunk_pads} {incr n} {
+    pad_before [$block findInst tile_clock_split] [next_free tile_clock_common_pad_]
+  }
+  set pin_arrival [expr {$pin_arrival + $trunk_pads * $::env(TRUNK_STEP)}]
+  set floor [expr {$pin_arrival + $tile_max - $window}]
+  set ceiling [expr {$pin_arrival + $tile_min + $window}]
+  puts $log [format "%d buffers in front of the trunk's split, tile pins at %.1f ps, top sinks aimed between %.1f and %.1f ps" \
+    $trunk_pads $pin_arrival $floor $ceiling]
+
+  # early leaves: a driver that feeds more than registers gets a buffer for its registers, which counts as one step
+  set padded 0
+  set split 0
+  set moved 0
+  dict for {name times} $groups {
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    if {$least >= $floor} continue
+    set count [expr {min(4, int(ceil(($floor - $least) / $step)))}]
+    while {$count > 0 && $most + $count * $step > $ceiling} { incr count -1 }
+    if {!$count} continue
+    set driver [$block findInst $name]
+    set cell [[$driver getMaster] getName]
+    set output [[$driver findITerm [expr {[string match "ICG*" $cell] ? "GCLK" : "Y"}]] getNet]
+    set sinks [lmap term [input_loads $output] {
+      set master [[$term getInst] getMaster]
+      if {[register_cell [$term getInst]] || [$master getName] eq "fakeram7_256x32"} { set term } else continue
+    }]
+    set others [lmap term [input_loads $output] {
+      if {[lsearch -exact $sinks $term] >= 0 || [dummy_load $term]} continue else { set term }
+    }]
+    if {[llength $others]} {
+      set xs [lmap term $sinks { lindex [term_location $term] 0 }]
+      set ys [lmap term $sinks { lindex [term_location $term] 1 }]
+      $output setDoNotTouch 0
+      set split_name [next_free clock_leaf_split_r]
+      clock_buffer $output $sinks $split_name [mean_of $xs] [mean_of $ys]
+      set driver [$block findInst $split_name]
+      incr split
+      incr count -1
+    }
+    for {set n 0} {$n < $count} {incr n} {
+      pad_before $driver [next_free clock_leaf_pad_r]
+      incr padded
+    }
+    incr moved
+  }
+  puts $log [format "%d leaves moved later: %d split from their drivers, %d buffers in front" $moved $split $padded]
+}
+
+# Registers whose clock pin is slower than CLOCK_ROUTED_SLEW on global-route parasitics get a buffer of their own
+# beside them, on the net that feeds their leaf driver. Run 9's lockup latch read 84 ps there, 75 ps extracted at SS
+# and 69 ps at TT against sign-off's 60 ps.
+proc split_slow_routed {log} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set split 0
+  dict for {name terms} [leaf_groups] {
+    set slow [lmap term $terms { if {[pin_slew $term] > $::env(CLOCK_ROUTED_SLEW)} { set term } else continue }]
+    if {![llength $slow]} continue
+    set driver [$block findInst $name]
+    while {[llength $slow]} {
+      lassign [term_location [lindex $slow 0]] x0 y0
+      set cluster {}
+      set rest {}
+      foreach term $slow {
+        lassign [term_location $term] x y
+        if {abs($x - $x0) + abs($y - $y0) < 15 * $dbu} { lappend cluster $term } else { lappend rest $term }
+      }
+      set slow $rest
+      set xs [lmap term $cluster { lindex [term_location $term] 0 }]
+      set ys [lmap term $cluster { lindex [term_location $term] 1 }]
+      set worst [tcl::mathfunc::max {*}[lmap term $cluster { pin_slew $term }]]
+      if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+        $parent setDoNotTouch 0
+        foreach term $cluster { $term disconnect }
+        set output [trunk_buffer clock_sink_drive_r$split BUFx4_ASAP7_75t_L [mean_of $xs] [mean_of $ys] $parent]
+        foreach term $cluster { $term connect $output }
+      } else {
+        buffer_before [[lindex $cluster 0] getNet] $cluster clock_sink_drive_r$split BUFx4_ASAP7_75t_L [mean_of $xs] [mean_of $ys]
+      }
+      puts $log [format "%d clock pins of %s's net up to %.1f ps, such as %s, on clock_sink_drive_r%d" [llength $cluster] \
+        $name $worst [[[lindex $cluster 0] getInst] getName] $split]
+      incr split
+    }
+  }
+}
+
+# the clock port's sinks on the top and the tiles' flops as the tile's SS view places them behind their pins
+proc report_sinks {log} {
+  set block [ord::get_db_block]
+  lassign [tile_insertion] tile_min tile_max
+  set times {}
+  set srams {}
+  dict for {name terms} [leaf_groups] {
+    if {[clock_source [[lindex $terms 0] getNet]] ne "clk"} continue
+    lappend times {*}[lmap term $terms { pin_arrival $term }]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} { lappend srams [pin_arrival [$inst findITerm clk]] }
+  }
+  set pins [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == vbp_tile"] -filter "name == clk"] {
+    get_property $pin arrival_max_rise
+  }]
+  set least [expr {[tcl::mathfunc::min {*}$pins] + $tile_min}]
+  set most [expr {[tcl::mathfunc::max {*}$pins] + $tile_max}]
+  set all [concat $times $srams]
+  lappend all $least $most
+  puts $log [format "top registers %.1f to %.1f ps, SRAM pins %.1f to %.1f ps, tile flops %.1f to %.1f ps: %.1f ps in all" \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$srams] \
+    [tcl::mathfunc::max {*}$srams] $least $most [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+
+# Each SRAM's clock buffer stood beside its tap on the top's tree, up to 98 um from the SRAM's clock pin, so that the
+# long wire was the SRAM's own leaf net, routed with the signals on M2 and M3: a first try of run 10 put the SRAM pins at
+# 497.5 to 626.8 ps after global routing, against 521.6 to 582.7 ps in the session before. The buffer that drives the
+# pin moves beside it, outside the SRAM's keep-out, and the long wire becomes a clock net between buffers, on M4 to M7.
+proc move_sram_drivers {log} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
+    set term [$inst findITerm clk]
+    set driver [[[$term getNet] getFirstOutput] getInst]
+    lassign [term_location $term] x y
+    set box [$inst getBBox]
+    set width [[$driver getMaster] getWidth]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      set bx [expr {[$box xMin] - 3 * $dbu - $width}]
+    } else {
+      set bx [expr {[$box xMax] + 3 * $dbu}]
+    }
+    lassign [term_location [$driver findITerm Y]] ox oy
+    $driver setLocation [expr {int($bx)}] [expr {int($y)}]
+    $driver setPlacementStatus PLACED
+    puts $log [format "%s moves beside %s's clock pin, from %.1f um away" [$driver getName] [$inst getName] \
+      [expr {(abs($ox - $x) + abs($oy - $y)) / double($dbu)}]]
   }
 }

@@ -23,6 +23,25 @@ estimate_parasitics -global_routing
 # repair what the routed wires break, in the same order as after the tree
 set test_ports [get_ports $::env(TEST_PORTS)]
 global_route -start_incremental
+
+# The clock's leaves are balanced again on this route, ahead of repair. Run 10's balancing session aimed its sinks
+# within 85.3 ps (late, SS), and this stage's full route then spread them over 120.8 ps: the tile pins came 14 to 22 ps
+# later, the SRAM pins up to 31 ps earlier. Repair and the incremental route below leave most clock nets as they are.
+if {[info exists ::env(CLOCK_WINDOW)]} {
+  source $::env(FLOW_DIR)/sram_clocks.tcl
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  set ::trunk_cells {}
+  # the resizer places what it inserts with the legalizer, which a first legalization sets up (without it, the
+  # insertion stopped on a floating-point exception)
+  detailed_placement
+  set ::resizer_buffers 1
+  set trunk_log [open $reports/5_1_grt_trunk.txt a]
+  puts $trunk_log "global route stage:"
+  report_sinks $trunk_log
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == vbp_tile"] -filter "name == clk"]
+  balance_routed [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] $trunk_log
+  close $trunk_log
+}
 unset_case_analysis $test_ports
 set repair_args [expr {[info exists ::env(GRT_REPAIR_ARGS)] ? $::env(GRT_REPAIR_ARGS) : {}}]
 repair_design {*}$repair_args
@@ -36,6 +55,9 @@ read_constraints $::env(SDC)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
+if {[info exists ::env(CLOCK_WINDOW)]} {
+  hold_trunk
+}
 global_connect
 check_supplies
 estimate_parasitics -global_routing
@@ -44,6 +66,9 @@ if {[info exists ::env(TRUNK_STEP)]} {
   source $::env(FLOW_DIR)/clock_balance.tcl
   set trunk_log [open $reports/5_1_grt_trunk.txt a]
   report_trunk $trunk_log
+  if {[info exists ::env(CLOCK_WINDOW)]} {
+    report_sinks $trunk_log
+  }
   close $trunk_log
 }
 report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_grt_setup.txt

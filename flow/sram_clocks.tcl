@@ -132,6 +132,22 @@ proc sram_tap {taps x y aim dbu} {
   return $best
 }
 
+# the insertion range of the tile's flops behind its clock pin, from the tile's SS timing view (ps)
+proc tile_insertion {} {
+  set view [lsearch -inline -glob $::env(LIBS_SS) */vbp_tile_SS.lib]
+  if {$view eq ""} {
+    error "macro clocks: no SS timing view of the tile"
+  }
+  set internal [open $view]
+  set text [read $internal]
+  close $internal
+  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_min] ||
+      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_max]} {
+    error "macro clocks: the tile's view has no clock tree path"
+  }
+  return [list $tile_min $tile_max]
+}
+
 proc attach_clocks {reports} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -181,6 +197,9 @@ proc attach_clocks {reports} {
     set y [expr {$py + ($band - $py) * $n / ($count + 1)}]
     set net [trunk_buffer tile_clock_trunk_$n BUFx24_ASAP7_75t_L $x $y $net]
   }
+  # The halves split from a buffer in the middle of the band. Run 9 split them at the root, at the band's north edge,
+  # and global routing took that net down to M2 and M3 on a detour to the west half, 50 ps slower than the east.
+  set net [trunk_buffer tile_clock_split BUFx24_ASAP7_75t_L $middle $band $net]
   foreach {side x pair_a pair_b} [list west $west 0 1 east $east 2 3] {
     set half [trunk_buffer tile_clock_$side BUFx24_ASAP7_75t_L $x $band $net]
     foreach pair [list $pair_a $pair_b] {
@@ -190,6 +209,18 @@ proc attach_clocks {reports} {
       }
     }
   }
+  # The trunk's nets in the band go at double width and spacing on M4 to M7. With a split buffer alone, a trial on run
+  # 9's database still routed the split net on M2 and M3 for half its length (west half 12 ps later than the east at
+  # global route); with the rule it went on M4 to M6, and the halves came within 2 ps. The pairs' nets to the tile pins
+  # keep the default rule: with it, global routing had not cleared its overflow after 25 extra iterations, and without
+  # it, it finished with none in 3 minutes.
+  create_ndr -name tile_trunk -width {M4:M7 0.048} -spacing {M4:M7 0.048}
+  foreach trunk [$block getNets] {
+    if {[regexp {^(clock_root|tile_clock_).*_clk$} [$trunk getName]] && ![string match "tile_clock_pair_*" [$trunk getName]]} {
+      assign_ndr -ndr tile_trunk -net [$trunk getName]
+    }
+  }
+
   estimate_parasitics -placement
   set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == vbp_tile"] -filter "name == clk"]
   set pin_mean [mean_arrival $tile_pins]
@@ -199,25 +230,23 @@ proc attach_clocks {reports} {
 
   # The top's flops go to the tiles' mean flop arrival, which is the pin's plus the middle of the insertion range
   # that the tile's timing view gives. A BUFx4 on a short net adds about 18 ps at SS.
-  set view [lsearch -inline -glob $::env(LIBS_SS) */vbp_tile_SS.lib]
-  if {$view eq ""} {
-    error "macro clocks: no SS timing view of the tile"
-  }
-  set internal [open $view]
-  set text [read $internal]
-  close $internal
-  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_min] ||
-      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_max]} {
-    error "macro clocks: the tile's view has no clock tree path"
-  }
+  lassign [tile_insertion] tile_min tile_max
   set target [expr {$pin_mean + ($tile_min + $tile_max) / 2}]
   puts $log [format "tile pins' mean %.1f ps, tile insertion %.1f to %.1f ps, target %.1f ps" $pin_mean $tile_min $tile_max $target]
   set flops [top_flop_clocks]
   set delayed 0
-  foreach pass {1 2 3} {
+  # With leaf balancing the root stays short of the target, since early leaves can be padded and late ones not, and it
+  # gets one buffer a pass at the step that the last one measured: with the trunk split off the root net, the top's
+  # tree came out 37 ps faster than in run 9, and three buffers at once overshot by 26 ps, so that the leaf balancing
+  # took delay buffers out of branches with 4,800 registers, and shift mode then needed 4,925 hold buffers (run 9: 310).
+  set step 25.0
+  foreach pass {1 2 3 4 5 6} {
     set mean [mean_arrival $flops]
-    # with leaf balancing the root stays short of the target, since early leaves can be padded and late ones not
-    set count [expr {max(0, int([info exists ::env(CLOCK_BALANCE)] ? floor(($target - $mean) / 25.0) : round(($target - $mean) / 25.0)))}]
+    if {[info exists ::env(CLOCK_BALANCE)]} {
+      set count [expr {min(1, max(0, int(floor(($target - $mean) / $step))))}]
+    } else {
+      set count [expr {max(0, int(round(($target - $mean) / 25.0)))}]
+    }
     puts $log [format "pass %d: top flops' mean %.1f ps, %d root buffers" $pass $mean $count]
 
     # each new buffer goes between the root and everything on it but the trunk
@@ -233,6 +262,9 @@ proc attach_clocks {reports} {
       incr delayed
     }
     estimate_parasitics -placement
+    if {$count} {
+      set step [expr {max(10.0, ([mean_arrival $flops] - $mean) / $count)}]
+    }
   }
   set top_mean [mean_arrival $flops]
   puts $log [format "top flops' mean %.1f ps after %d root buffers" $top_mean $delayed]

@@ -8,8 +8,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_propagated_clock [all_clocks]
 
-# The tile clock pins are balanced on global-route parasitics in a session of their own, since repair after a new
-# route of the added buffers stopped with EST-0104 (inconsistent parasitics state).
+# The clock is balanced on global-route parasitics in a session of its own, since repair after a new route of the
+# added buffers stopped with EST-0104 (inconsistent parasitics state). Each round of edits is routed incrementally and
+# measured again.
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -19,6 +20,31 @@ estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/sram_clocks.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 set log [open $::env(BUILD)/reports/5_1_grt_trunk.txt w]
-balance_trunk $log
+set ::trunk_cells {}
+
+# the SRAMs' clock buffers beside their pins, the tile pairs to the latest, and slow register clock pins onto
+# buffers of their own
+global_route -start_incremental
+move_sram_drivers $log
+set latest [balance_trunk $log]
+if {[info exists ::env(CLOCK_ROUTED_SLEW)]} {
+  split_slow_routed $log
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_trunk $log
+
+# the top's leaves against the tiles' flops
+if {[info exists ::env(CLOCK_WINDOW)]} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == vbp_tile"] -filter "name == clk"]
+  set arrival [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+  global_route -start_incremental
+  balance_routed $arrival $log
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_trunk $log
+  report_sinks $log
+}
 close $log
+hold_trunk
 write_db $::env(BUILD)/4_2_trunk.odb

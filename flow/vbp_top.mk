@@ -62,6 +62,12 @@ vbp_top_GRT_REPAIR_ARGS := -slew_margin 25
 # tile clock pins balanced on global-route parasitics, at about this many ps a BUFx4 in front of a pair buffer (SS).
 # Three buffers moved the east pins from 224 to 311 ps in a trial of run 9.
 vbp_top_TRUNK_STEP := 29
+# On global-route parasitics, the top's registers and SRAM clock pins are aimed within this many ps of the tiles'
+# flops (late arrivals at SS, against the flat limit of 100 ps), at about LEAF_STEP ps a BUFx4 in front of a leaf
+# driver, and register clock pins slower than CLOCK_ROUTED_SLEW get a buffer of their own (flow/clock_balance.tcl)
+vbp_top_CLOCK_WINDOW := 80
+vbp_top_LEAF_STEP := 30
+vbp_top_CLOCK_ROUTED_SLEW := 55
 vbp_top_HOLD_MARGIN := 10
 
 # routing and stream
