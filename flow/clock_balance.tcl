@@ -192,40 +192,7 @@ proc balance_leaves {target log} {
   # pin under 50 ps, and routed, a lockup latch had 75 ps at SS and 69 ps at TT.
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
-  set split 0
-  dict for {name terms} [leaf_groups] {
-    set slow [lmap term $terms { if {[pin_slew $term] > $::env(CLOCK_SINK_SLEW)} { set term } else continue }]
-    if {![llength $slow]} continue
-    # pins within 15 um of a cluster's first pin go on one buffer
-    set driver [$block findInst $name]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    while {[llength $slow]} {
-      lassign [term_location [lindex $slow 0]] x0 y0
-      set cluster {}
-      set rest {}
-      foreach term $slow {
-        lassign [term_location $term] x y
-        if {abs($x - $x0) + abs($y - $y0) < 15 * $dbu} { lappend cluster $term } else { lappend rest $term }
-      }
-      set slow $rest
-      set xs [lmap term $cluster { lindex [term_location $term] 0 }]
-      set ys [lmap term $cluster { lindex [term_location $term] 1 }]
-
-      # beside a buffer the new one hangs on the same net, so that the moved pins keep their stage count
-      set parent [[lindex $cluster 0] getNet]
-      if {[regexp {^BUF} [[$driver getMaster] getName]]} {
-        set parent [[$driver findITerm A] getNet]
-        foreach term $cluster { $term disconnect }
-        set output [trunk_buffer clock_sink_drive_$split BUFx4_ASAP7_75t_L [mean_of $xs] [mean_of $ys] $parent]
-        foreach term $cluster { $term connect $output }
-      } else {
-        buffer_before $parent $cluster clock_sink_drive_$split BUFx4_ASAP7_75t_L [mean_of $xs] [mean_of $ys]
-      }
-      puts $log [format "%d slow clock pins of %s's net, such as %s, on clock_sink_drive_%d" [llength $cluster] $name \
-        [[[lindex $cluster 0] getInst] getName] $split]
-      incr split
-    }
-  }
+  split_slow_pins $::env(CLOCK_SINK_SLEW) clock_sink_drive_ $log
 
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -412,11 +379,18 @@ proc balance_routed {pin_arrival log} {
 # beside them, on the net that feeds their leaf driver. Run 9's lockup latch read 84 ps there, 75 ps extracted at SS
 # and 69 ps at TT against sign-off's 60 ps.
 proc split_slow_routed {log} {
+  split_slow_pins $::env(CLOCK_ROUTED_SLEW) clock_sink_drive_r $log
+}
+
+# Register clock pins slower than the threshold on the present parasitics, in clusters within 15 um of a cluster's
+# first pin, each on a buffer of its own. Beside a leaf buffer the new one hangs on the same net, so that the moved pins
+# keep their stage count; behind a clock gate it goes between the gate and the pins.
+proc split_slow_pins {threshold prefix log} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set split 0
   dict for {name terms} [leaf_groups] {
-    set slow [lmap term $terms { if {[pin_slew $term] > $::env(CLOCK_ROUTED_SLEW)} { set term } else continue }]
+    set slow [lmap term $terms { if {[pin_slew $term] > $threshold} { set term } else continue }]
     if {![llength $slow]} continue
     set driver [$block findInst $name]
     while {[llength $slow]} {
@@ -435,13 +409,13 @@ proc split_slow_routed {log} {
         set parent [[$driver findITerm A] getNet]
         $parent setDoNotTouch 0
         foreach term $cluster { $term disconnect }
-        set output [trunk_buffer clock_sink_drive_r$split BUFx4_ASAP7_75t_L [mean_of $xs] [mean_of $ys] $parent]
+        set output [trunk_buffer $prefix$split BUFx4_ASAP7_75t_L [mean_of $xs] [mean_of $ys] $parent]
         foreach term $cluster { $term connect $output }
       } else {
-        buffer_before [[lindex $cluster 0] getNet] $cluster clock_sink_drive_r$split BUFx4_ASAP7_75t_L [mean_of $xs] [mean_of $ys]
+        buffer_before [[lindex $cluster 0] getNet] $cluster $prefix$split BUFx4_ASAP7_75t_L [mean_of $xs] [mean_of $ys]
       }
-      puts $log [format "%d clock pins of %s's net up to %.1f ps, such as %s, on clock_sink_drive_r%d" [llength $cluster] \
-        $name $worst [[[lindex $cluster 0] getInst] getName] $split]
+      puts $log [format "%d clock pins of %s's net up to %.1f ps, such as %s, on %s%d" [llength $cluster] \
+        $name $worst [[[lindex $cluster 0] getInst] getName] $prefix $split]
       incr split
     }
   }
