@@ -209,12 +209,14 @@ proc attach_clocks {reports} {
       }
     }
   }
-  # The trunk's nets in the band go at double width and spacing on M4 to M7. With a split buffer alone, a trial on run
-  # 9's database still routed the split net on M2 and M3 for half its length (west half 12 ps later than the east at
-  # global route); with the rule it went on M4 to M6, and the halves came within 2 ps. The pairs' nets to the tile pins
-  # keep the default rule: with it, global routing had not cleared its overflow after 25 extra iterations, and without
-  # it, it finished with none in 3 minutes.
-  create_ndr -name tile_trunk -width {M4:M7 0.048} -spacing {M4:M7 0.048}
+  # The trunk's nets in the band carry a non-default rule of 0.048 um spacing on M4 to M7 (twice the default on M4
+  # and M5), which keeps global routing on those layers. Without a rule, run 9's root net and, in a trial, the split net
+  # went down to M2 and M3 for much of their length, and one half arrived up to 50 ps after the other. A rule of double
+  # width did the same at global route, but 0.048 um is not in the width tables of M4 to M7 (0.024, 0.12, ... on M4 and
+  # M5; 0.032, 0.16, ... on M6 and M7), and run 10's detailed routing was left with 57 rect-only violations on those
+  # wires. The pairs' nets to the tile pins keep the default rule: with a wide rule, global routing had not cleared its
+  # overflow after 25 extra iterations.
+  create_ndr -name tile_trunk -spacing {M4:M7 0.048}
   foreach trunk [$block getNets] {
     if {[regexp {^(clock_root|tile_clock_).*_clk$} [$trunk getName]] && ![string match "tile_clock_pair_*" [$trunk getName]]} {
       assign_ndr -ndr tile_trunk -net [$trunk getName]
