@@ -458,9 +458,9 @@ clock pin of both levels. They are shared out as below.
 
 The tiles' clock pins are fed by a trunk of their own. A BUFx24 below the clock pin drives a BUFx24 in the middle of
 the band, which drives a BUFx24 for each half of the band, and each of those drives a BUFx16f for each pair of facing
-tiles, which drives the two clock pins. The trunk's nets are routed at double width and spacing on M4 to M7: without
-that rule, global routing took the net that feeds both halves down to M2 and M3, and one half arrived 50 ps after the
-other. The tree builder then builds the top's own tree, from the same root buffer to the top's flops and clock gates,
+tiles, which drives the two clock pins. The trunk's nets in the band carry a rule of double spacing on M4 to M7:
+without a rule, global routing took the net that feeds both halves down to M2 and M3, and one half arrived up to 50 ps
+after the other. (Double width is no legal width on those layers.) The tree builder then builds the top's own tree, from the same root buffer to the top's flops and clock gates,
 with the tile and SRAM clock pins taken off. Buffers at the root of that tree delay the top's flops towards the tiles'
 mean arrival at their flops, which is the tile pins' arrival plus the middle of the insertion range in the tile's
 timing view, so that a path between tile and top sees the skew of one tree, and early leaves get buffers in front of
@@ -477,7 +477,10 @@ global-route parasitics, which put top run 9's registers 33 ps (standard deviati
 after their extracted arrival, the two about alike. There the trunk's pairs are padded to the latest, register clock
 pins slower than 55 ps get a buffer of their own, and every leaf whose earliest sink lies more than 80 ps (late, SS)
 before the tiles' latest flop is padded, with buffers in front of the whole trunk first where the top's latest sink
-lies more than 80 ps after the tiles' earliest flop (``flow/trunk_balance.tcl``).
+lies more than 80 ps after the tiles' earliest flop (``flow/trunk_balance.tcl``), and once more in the global route
+stage ahead of its repair. Global route places the means but not the extremes: run 9's registers read 33 ps later
+there than extracted on average, and up to 88 ps for single registers, so the last tens of ps of the 100 ps limit are
+for an ECO on the extracted layout.
 
 Inside the tile the tree builder balances the three ungated flops against the gated branches with a chain of delay
 buffers, which overshoots by about 40 ps. Buffers of that chain are taken out while each removal brings those flops

@@ -218,6 +218,16 @@ record says otherwise. Each run has a record in this folder.
      - 0
      - 0 (router); sign-off's DRC and routing checks pass
      - 64,329 with macros
+   * - top-r10
+     - c95680a (run 9's placement)
+     - vbp_top
+     - detailed routing, stopped after 13 iterations (no routed layout)
+     - -9.3 at global route
+     - -0.009
+     - -5.9 at FF at global route
+     - 0
+     - 66 at the 13th iteration (57 rect-only on the trunk's wide wires)
+     - not read
 
 Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their
 netlists are not kept. Hold, overflow and DRC count come from the clock tree and routing stages. Tile run 9's DRC count

@@ -36,14 +36,14 @@ Trials on run 9's databases, global routing only (a study):
    * - Two buffers in the middle, one a half
      - 174.0 ps
      - 162.5 ps
-   * - Split buffer, its net at double width and spacing on M4 to M7
+   * - Split buffer, its net at 0.048 um width and spacing on M4 to M7
      - 153.8 ps
      - 151.8 ps
 
 Changes (commit of this record):
 
 - ``flow/sram_clocks.tcl``: a BUFx24 in the middle of the band splits the trunk, and the trunk's nets in the band get a
-  non-default rule of double width and spacing on M4 to M7. The pairs' nets to the tile pins keep the default rule: with
+  non-default rule of 0.048 um width and spacing on M4 to M7 (spacing alone from commit 78ca23a, below). The pairs' nets to the tile pins keep the default rule: with
   it, global routing had not cleared its overflow after 25 extra iterations. The root delay adds one buffer a pass at
   the measured step (a first try added three at once, overshot by 26 ps, and its leaf balancing then took delay buffers
   out of branches with 4,800 registers; shift mode needed 4,925 hold buffers).
@@ -64,3 +64,62 @@ Changes (commit of this record):
   legalizer (without it the insertion stopped on a floating-point exception), serves.
 - ``flow/clock_balance.tcl`` at the tree: a leaf driver that also feeds other clock cells hands early registers to a
   buffer of their own, and slow clock pins are estimated with the platform's clock wire (51 ohm/um).
+
+What ran (commit c95680a for the flow; the RTL, synthesis and placement are run 9's):
+
+- Tree stage: a first try added three root buffers at once (the tree had come out 37 ps faster than run 9's, with the
+  trunk off the root net) and took delay buffers out of branches with 4,800 registers; the flow was changed to one
+  buffer a pass and the stage run again. One root buffer (60 ps), 630 leaf pads (174 in the second pass), and the
+  top's registers at 507.5 to 565.8 ps on placement estimates against a target of 533.6 ps. 109 hold buffers after the
+  tree (run 9: 310 and 375).
+- Balancing session on global-route parasitics (late arrivals at SS, ``reports/5_1_grt_trunk.txt``): without pads the
+  tile pins lay at 244.7 to 253.1 ps, within 8.4 ps of each other (run 9: 223.4 to 274.8 ps), so no pair was padded. 16
+  SRAM clock buffers moved beside their pins (17 to 98 um), 8 clusters of slow clock pins (up to 66.9 ps, the lockup
+  latch scan_lockup_2 among them) got buffers of their own, one buffer went in front of the trunk's split because the
+  top's latest sink lay beyond the window, and 34 leaves got 36 buffers:
+
+  ::
+
+      top sinks 479.4 to 602.6 ps, tile pins 253.1 ps, tile flops 502.4 to 579.2 ps, window 80.0 ps
+      1 buffers in front of the trunk's split, tile pins at 282.1 ps, top sinks aimed between 528.2 and 611.4 ps
+      34 leaves moved later: 0 split from their drivers, 36 buffers in front
+      top registers 526.3 to 601.8 ps, SRAM pins 526.0 to 577.4 ps, tile flops 522.5 to 607.8 ps: 85.3 ps in all
+
+- Global route stage: its full route spread the sinks again to 113.5 ps; the balancing there added 545 buffers in
+  front of 539 leaves, and after repair (560 hold buffers) and the incremental route::
+
+      top registers 532.0 to 594.8 ps, SRAM pins 516.9 to 565.2 ps, tile flops 537.8 to 622.4 ps: 105.5 ps in all
+
+  against 129.3 ps for a first try of the stage without that balancing. Run 9's 5_1_grt.odb read on the same footing
+  (own query, a study) gives top registers at 507.2 to 598.6 ps and tile pins at 290.1 to 296.2 ps, so 115.1 ps with
+  the tiles' flops (SRAM pins not read); extracted, run 9 came out at 159.8 ps (flat, nominal). The means follow from
+  global route to extraction (run 9's registers 33 ps later at global route, sd 11 ps), the extremes do not (up to
+  88 ps), so global route cannot place the last tens of ps: that needs the extracted layout. Worst slack at global
+  route: setup -9.3 ps (SS), hold -5.9 ps (FF) (run 9: -18.3 ps and +6.2 ps).
+- Detailed routing (12 threads) was stopped by hand after 13 iterations and 100 minutes, at 66 violations that fell
+  by a few an iteration: 57 rect-only on M5 on tile_clock_west_clk and tile_clock_east_clk, 7 shorts on M3 between
+  arbiter nets and the rails, 2 spacing. The half nets' rule of 0.048 um width is not in the width tables of M4 to M7
+  (M4 and M5: 0.024, 0.12, 0.216 um and up; M6 and M7: 0.032, 0.16 um and up). Run 9 routed to none in 19 iterations.
+
+Run 10 has no routed layout, no sign-off run and no flat figures; run 9's stand (``runs/top-r09.rst``) remains the
+top's record.
+
+Trial on run 10's global-route database with the trunk's rule changed (global routing only, a study):
+
+.. list-table:: Split net and half inputs at global route, late, SS
+   :header-rows: 1
+
+   * - Rule on the trunk's nets in the band
+     - Split net on M2 and M3 (guide boxes)
+     - West half input
+     - East half input
+   * - None
+     - 11 and 15
+     - 196.2 ps
+     - 201.2 ps
+   * - 0.048 um spacing, default width
+     - 3 and 3 (pin access)
+     - 197.5 ps
+     - 199.5 ps
+
+The trunk's rule is now spacing alone (commit 78ca23a), and the next build of the top starts from the tree again.
