@@ -228,6 +228,16 @@ record says otherwise. Each run has a record in this folder.
      - 0
      - 66 at the 13th iteration (57 rect-only on the trunk's wide wires)
      - not read
+   * - top-r11
+     - 78ca23a (run 9's placement)
+     - vbp_top
+     - global route
+     - -1.3 at global route
+     - -0.001
+     - -2.1 at FF at global route
+     - 0
+     - not routed
+     - not read
 
 Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their
 netlists are not kept. Hold, overflow and DRC count come from the clock tree and routing stages. Tile run 9's DRC count
