@@ -17,7 +17,8 @@ scan inputs are held in functional mode (top_r09e). It
 is not signed off, and the flat clock skew and flat setup on the top's port paths are missed too. The open items are listed in `signoff/pending`.
 Top run 10 rebuilt the clock trunk (a split buffer in the band, a routing rule on its nets) and balanced the clock on
 global-route parasitics; it was stopped in detailed routing on rule violations of the trunk's wide wires, which the flow
-has since narrowed (`runs/top-r10.rst`). Run 9 remains the top's layout and the source of the figures below.
+has since narrowed (`runs/top-r10.rst`); top run 11 has reached global route with that rule (`runs/top-r11.rst`).
+Run 9 remains the top's layout and the source of the figures below.
 
 ## Targets
 
