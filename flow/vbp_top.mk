@@ -89,3 +89,16 @@ vbp_top_VT_LISTED := flow/vbp_top_vt_listed.txt
 vbp_top_EMPTY_CELLS := fakeram7_256x32
 # the top's via cells are renamed in its stream, since the tile's stream has via cells of the same names
 vbp_top_OWN_VIAS := 1
+
+# After routing, the clock is balanced again on extracted parasitics (flow/clock_eco.tcl): global route placed run 9's
+# arrivals 33 ps late on average (sd 11 ps) against extraction, but single registers up to 88 ps off. Leaves whose
+# earliest sink lies more than CLOCK_ECO_WINDOW ps before the tiles' latest flop get buffers in front (late arrivals
+# at SS), and register clock pins over CLOCK_ECO_SLEW ps at SS (sign-off's 60 ps at TT is about 65 ps at SS: run 9's
+# lockup latch read 75 ps at SS and 69 ps at TT) get a buffer of their own.
+# The stage is off: run 11's extracted sinks lay within 88.6 ps without it, and its detailed route, asked to route the
+# 6 nets of 4 pads on run 11's routed database, counted 2,127,295 violations in its first iteration with every other net
+# kept as routed and then stopped with a segmentation fault after "checkConnectivity break, net sin_tdata[88]", a net
+# that the ECO had not touched.
+vbp_top_CLOCK_ECO :=
+vbp_top_CLOCK_ECO_WINDOW := 80
+vbp_top_CLOCK_ECO_SLEW := 58

@@ -5,7 +5,8 @@
 # flavour, so the clock arrivals do not move.
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(BUILD)/5_route.odb
+# the routed database, or the clock ECO's where the level has one
+read_db $::env(BUILD)/$::env(VT_START).odb
 read_lef $::env(SLVT_LEF)
 read_lef $::env(RVT_LEF)
 foreach corner {ss ff} {
