@@ -184,10 +184,13 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum $(BOTH_CORNER_LIBS)
 	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) openroad -no_init -no_splash -threads $(or $($*_ROUTE_THREADS),$(BACKEND_THREADS)) -exit flow/route.tcl,$(@D)/logs/5_2_route.log)
 	@$(call log_lines,$* route,DRT-0199|Total wire length =|Total number of vias =|ANT-|Design area,$(@D)/logs/5_2_route.log)
 
-# clock arrivals and clock-pin slews balanced on the extracted routed database, and the touched nets routed again
+# clock arrivals, clock-pin slews and hold mended on the extracted routed database, and the touched nets routed again
 $(BUILD)/%/5_2_clock_eco.odb: $(BUILD)/%/5_2_clock_eco.sum $(BOTH_CORNER_LIBS)
 	@echo "$*: clock eco"
-	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(call clock_eco_env,$*) openroad -no_init -no_splash -threads $(or $($*_ROUTE_THREADS),$(BACKEND_THREADS)) -exit flow/clock_eco.tcl,$(@D)/logs/5_2_clock_eco.log)
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(call clock_eco_env,$*) ECO_STEP=extract \
+	  $(OPENROAD_BACKEND) flow/clock_eco.tcl,$(@D)/logs/5_2_clock_eco_extract.log)
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(call clock_eco_env,$*) ECO_STEP=edit \
+	  openroad -no_init -no_splash -threads $(or $($*_ROUTE_THREADS),$(BACKEND_THREADS)) -exit flow/clock_eco.tcl,$(@D)/logs/5_2_clock_eco.log)
 	@$(call log_lines,$* clock eco,DRT-0199|Total wire length =|Total number of vias =|Design area,$(@D)/logs/5_2_clock_eco.log)
 	@cat $(@D)/reports/5_2_clock_eco.txt
 

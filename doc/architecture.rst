@@ -479,8 +479,11 @@ pins slower than 55 ps get a buffer of their own, and every leaf whose earliest 
 before the tiles' latest flop is padded, with buffers in front of the whole trunk first where the top's latest sink
 lies more than 80 ps after the tiles' earliest flop (``flow/trunk_balance.tcl``), and once more in the global route
 stage ahead of its repair. Global route places the means but not the extremes: run 9's registers read 33 ps later
-there than extracted on average, and up to 88 ps for single registers, so the last tens of ps of the 100 ps limit are
-for an ECO on the extracted layout.
+there than extracted on average, and up to 88 ps for single registers. The routed top is therefore measured once more
+on extracted parasitics (``flow/clock_eco.tcl``), where the same padding rule and a 58 ps limit on register clock pins
+at SS are applied, hold is repaired at FF in both modes, and only the touched nets are routed again. The parasitics come
+from a session of their own, because extraction rewrites the wires in memory and the detailed router could not start
+from such a database.
 
 Inside the tile the tree builder balances the three ungated flops against the gated branches with a chain of delay
 buffers, which overshoots by about 40 ps. Buffers of that chain are taken out while each removal brings those flops

@@ -1,9 +1,14 @@
-# Clock ECO on the routed database. Global route places the clock's arrivals on average (run 9: 33 ps late, sd 11 ps,
+# ECO on the routed database. Global route places the clock's arrivals on average (run 9: 33 ps late, sd 11 ps,
 # against extraction) but not its extremes, which moved up to 88 ps a register, so the last tens of ps of the flat skew
 # limit are balanced here on the extracted wires: leaves whose earliest register or SRAM pin lies more than
 # CLOCK_ECO_WINDOW before the tiles' latest flop get buffers in front of their driver, and register clock pins slower
-# than CLOCK_ECO_SLEW (SS, extracted) get a buffer of their own beside them. Only the new cells are legalized; the nets
-# whose pins changed lose their wires and are routed again, incrementally in global route and then in detailed route.
+# than CLOCK_ECO_SLEW (SS, extracted) get a buffer of their own beside them. Hold is then repaired at FF in both modes
+# on the same parasitics. Only the new cells are legalized; the nets whose pins changed lose their wires and are routed
+# again, incrementally in global route and then in detailed route.
+#
+# Extraction rewrites the wires in memory, and a first version that extracted in this session handed the router a
+# database on which it counted 2.1 million violations and then crashed. The parasitics therefore come from a session
+# of their own (ECO_STEP=extract), and the edits read the routed database afresh.
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(BUILD)/5_route.odb
@@ -12,6 +17,13 @@ read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+
+if {$::env(ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(BUILD)/5_2_clock_eco_in.spef
+  exit
+}
 
 set reports $::env(BUILD)/reports
 set start [clock seconds]
@@ -20,14 +32,6 @@ fconfigure $log -buffering line
 source $::env(FLOW_DIR)/sram_clocks.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(BUILD)/$name.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::env(BUILD)/$name.spef
-  }
-}
 
 proc tile_pin_latest {} {
   set pins [get_pins -of_objects [get_cells -filter "ref_name == vbp_tile"] -filter "name == clk"]
@@ -61,7 +65,9 @@ proc net_pins {} {
   return $pins
 }
 
-extract 5_2_clock_eco_in
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(BUILD)/5_2_clock_eco_in.spef
+}
 puts $log "extracted, before the ECO:"
 report_sinks $log
 report_trunk $log
@@ -79,6 +85,21 @@ set ::trunk_cells {}
 set ::env(CLOCK_WINDOW) $::env(CLOCK_ECO_WINDOW)
 balance_routed [tile_pin_latest] $log
 split_slow_pins $::env(CLOCK_ECO_SLEW) clock_sink_drive_e $log
+
+# Wires longer than repair allows. The SPEF's names of cloned cells whose names hold a slash (such as
+# clone_1_u_sequencer/u_op_gate.u_icg) are not found when it is read, so their nets go unannotated, and run 11's
+# 187 um wire to that clone's enable reached 347 ps at SS against sign-off's 320 ps unseen by the flow.
+set_dont_use $::env(DONT_USE)
+repair_design -max_wire_length 150
+
+# hold at FF in both modes, the new cells' nets estimated from placement
+unset_dont_use $::env(HOLD_CELLS)
+set_case_analysis 0 [get_ports $::env(TEST_PORTS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+read_constraints $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+read_constraints $::env(SDC)
+puts $log "after the edits, on extracted parasitics and placement estimates: [corner_slack ss max], [corner_slack ff min]"
 
 # only the new cells are legalized
 set block [ord::get_db_block]
@@ -109,6 +130,40 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
   }
 }
+# The router stopped on run 11's first ECO with DRT-1231 (no access point) on a flop's pin beside a new cell, on a net
+# that kept its wires, so the nets of every cell within a micron of a new cell are routed again too.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set bin [expr {5 * $dbu}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  lappend grid([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[info exists old([$inst getName])]} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $dbu}]
+  set y0 [expr {[$box yMin] - $dbu}]
+  set x1 [expr {[$box xMax] + $dbu}]
+  set y1 [expr {[$box yMax] + $dbu}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![info exists grid($bx,$by)]} continue
+      foreach other $grid($bx,$by) {
+        if {[[$other getMaster] isBlock]} continue
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+        foreach term [$other getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched [$net getName]
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
 set touched [lsort -unique $touched]
 set rewired 0
 foreach name $touched {
@@ -120,7 +175,7 @@ foreach name $touched {
     incr rewired
   }
 }
-puts $log "[llength $touched] nets touched by the ECO, $rewired of them had wires"
+puts $log "[llength $touched] nets touched by the ECO or beside its cells, $rewired of them had wires"
 global_route -end_incremental
 # The router takes every net that keeps its wires as fixed in its first iterations, but its track assignment still
 # lays wires along the guides of all nets, and a first trial on run 9's final database, with every net's guides kept,
@@ -136,8 +191,14 @@ foreach net [$block getNets] {
 puts $log "$kept nets keep their guides for detailed routing"
 detailed_route -output_drc $reports/5_2_clock_eco_drc.rpt -verbose 1
 hold_trunk
+write_db $::env(BUILD)/5_2_clock_eco.odb
 
-extract 5_2_clock_eco
+# figures on the new wires, after the database is written
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD)/5_2_clock_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(BUILD)/5_2_clock_eco.spef
+}
 puts $log "extracted, after the ECO:"
 report_sinks $log
 report_trunk $log
@@ -151,5 +212,3 @@ sta::redirect_string_begin
 puts [string trim [read [set handle [open $reports/5_2_clock_eco.txt]]]]
 close $handle
 log_figures clock_eco [sta::redirect_string_end]
-
-write_db $::env(BUILD)/5_2_clock_eco.odb

@@ -90,15 +90,18 @@ vbp_top_EMPTY_CELLS := fakeram7_256x32
 # the top's via cells are renamed in its stream, since the tile's stream has via cells of the same names
 vbp_top_OWN_VIAS := 1
 
-# After routing, the clock is balanced again on extracted parasitics (flow/clock_eco.tcl): global route placed run 9's
-# arrivals 33 ps late on average (sd 11 ps) against extraction, but single registers up to 88 ps off. Leaves whose
-# earliest sink lies more than CLOCK_ECO_WINDOW ps before the tiles' latest flop get buffers in front (late arrivals
-# at SS), and register clock pins over CLOCK_ECO_SLEW ps at SS (sign-off's 60 ps at TT is about 65 ps at SS: run 9's
-# lockup latch read 75 ps at SS and 69 ps at TT) get a buffer of their own.
-# The stage is off: run 11's extracted sinks lay within 88.6 ps without it, and its detailed route, asked to route the
-# 6 nets of 4 pads on run 11's routed database, counted 2,127,295 violations in its first iteration with every other net
-# kept as routed and then stopped with a segmentation fault after "checkConnectivity break, net sin_tdata[88]", a net
-# that the ECO had not touched.
+# After routing, the clock is balanced again on extracted parasitics and hold is repaired (flow/clock_eco.tcl): global
+# route placed run 9's arrivals 33 ps late on average (sd 11 ps) against extraction, but single registers up to 88 ps
+# off, and run 11's routed top missed hold by 5.8 ps at FF on scan connections that the threshold-voltage ECO can't
+# slow. Leaves whose earliest sink lies more than CLOCK_ECO_WINDOW ps before the tiles' latest flop get buffers in
+# front (late arrivals at SS), and register clock pins over CLOCK_ECO_SLEW ps at SS (sign-off's 60 ps at TT is about
+# 65 ps at SS: run 9's lockup latch read 75 ps at SS and 69 ps at TT) get a buffer of their own, wires over 150 um are
+# broken. The stage is off until it has routed clean: run 11's layout and sign-off (top_r11) come from the routed
+# database without it.
 vbp_top_CLOCK_ECO :=
-vbp_top_CLOCK_ECO_WINDOW := 80
+# The window is set in the flow's frame (late arrivals, and the tiles' flops from the view's insertion range), in
+# which run 11's sinks spanned 88.6 ps while the flat measure of the same layout gave 108.2 ps: the top's earliest
+# register read 464.8 ps late against 437.8 ps flat, the tiles' latest flop 553.4 ps against 546.0 ps. A window of 72 ps
+# puts that skew near 93 ps.
+vbp_top_CLOCK_ECO_WINDOW := 72
 vbp_top_CLOCK_ECO_SLEW := 58

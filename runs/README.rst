@@ -229,15 +229,15 @@ record says otherwise. Each run has a record in this folder.
      - 66 at the 13th iteration (57 rect-only on the trunk's wide wires)
      - not read
    * - top-r11
-     - 78ca23a (run 9's placement)
+     - 78ca23a to global route, edb5efa routing, ECO and final
      - vbp_top
-     - global route
-     - -1.3 at global route
-     - -0.001
-     - -2.1 at FF at global route
+     - routed, threshold-voltage ECO, filled, GDS, sign-off (SIGNOFF FAIL: hold on 3 scan connections, one pin's slew; not signed off)
+     - +20.3 at sign-off (top_r11); flat +5.9
      - 0
-     - not routed
-     - not read
+     - -5.7 at FF (sign-off and flat)
+     - 0
+     - 0 (router); sign-off's DRC and routing checks pass
+     - 64,385 with macros
 
 Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their
 netlists are not kept. Hold, overflow and DRC count come from the clock tree and routing stages. Tile run 9's DRC count
