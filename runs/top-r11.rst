@@ -137,3 +137,7 @@ three.
    * - Static IR drop (VDD, VSS)
      - 1.13%, 1.36%
      - 1.16%, 1.30%
+
+The project's scripts on run 11's final layout: scan shift passes through all 16 chains and fails on a copy with two
+SI connections swapped; channels 10.02 um; 19 of 44,612 standard cells are SLVT (0.0%); 97.5% of the top's flops are
+behind clock gates.

@@ -30,14 +30,14 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 | Cells a tile | 22,000 (estimate) | 24,881 at first synthesis with RF_ENTRIES 8 | runs/tile-r06 | 2918e4c |
 | Cells of the top | 17,000 (estimate) | 39,868 at first synthesis, 35,053 at RTL freeze and 35,029 in the synthesis of top run 8 (sign-off's `synth_cells`) (open) | runs/top-r01, runs/top-r08 | 8e01931, 1312c62 |
 | Tile utilization | 58% at the end | 58.2% routed at 80.46 um square (`scripts/utilization.py`) | runs/tile-r11 | 59f42c2 |
-| Channels between tiles | at most 12 um | 10.02 um (`scripts/channels.py` on the routed top) | runs/top-r09 | 96bf86f |
+| Channels between tiles | at most 12 um | 10.02 um (`scripts/channels.py` on the routed top) | runs/top-r11 | edb5efa |
 | Gather latency | at most 8 cycles | 6 cycles by the pipeline | not measured by a run | |
 | Insertion delay and skew | 595 ps and 100 ps through the hierarchy | 437.8 to 546.0 ps, skew 108.2 ps at SS (`scripts/clock_tree.tcl` on both final netlists with sign-off's parasitics; run 9: 159.8 ps): insertion met, skew missed | runs/top-r11 | edb5efa |
-| SLVT share | at most 25% | 0% (tile), 0.0% (top: 11 of 44,073 standard cells, after the ECO) (`scripts/slvt_share.py` on the final databases) | runs/tile-r11, runs/top-r09 | 59f42c2, 96bf86f |
+| SLVT share | at most 25% | 0% (tile), 0.0% (top: 19 of 44,612 standard cells, after the ECO) (`scripts/slvt_share.py` on the final databases) | runs/tile-r11, runs/top-r11 | 59f42c2, edb5efa |
 | Flops behind clock gates | at least 92% | 99.9% (tile), 97.5% (top) in the synthesized netlists (`scripts/gated_flops.py`) | runs/tile-r11, runs/top-r09 | d439dd4 |
 | Static IR drop | 0.5% tile, 2.5% top | tile: passes sign-off's `ir` check; top: 1.16% on VDD and 1.30% on VSS, fed at the modeled bumps (sign-off's `ir` check) | runs/tile-r11, runs/top-r11 | 59f42c2, edb5efa |
 | Idle and two-lane power | 15% and 40% of full load | idle 5.6% and two lanes 31.6% of the workload's standard-cell power on the final netlists of top run 9 and tile run 11 with their parasitics (`scripts/power_ratios.py`; SRAM power, an estimate, is left out) | runs/top-r09 | 96bf86f |
-| Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops, shift passes on the routed tile; top: 16 chains of 45 to 2,065 flops with 31 lockup latches, shift passes through all 16 on the final netlist and fails on a copy with two SI connections swapped | runs/tile-r11, runs/top-r09 | 59f42c2, 96bf86f |
+| Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops, shift passes on the routed tile; top: 16 chains of 45 to 2,065 flops with 31 lockup latches, shift passes through all 16 on the final netlist and fails on a copy with two SI connections swapped | runs/tile-r11, runs/top-r11 | 59f42c2, edb5efa |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks); top: SIGNOFF FAIL, 26 checks pass, slack (hold on 3 scan connections), electrical (one pin's slew) and clocks (only its three pending rows, which its figures cleared) fail (run top_r11, runs/top-r11) | runs/tile-r11, runs/top-r11 | 59f42c2, edb5efa |
 
 ## Layout of the repository
