@@ -141,3 +141,18 @@ three.
 The project's scripts on run 11's final layout: scan shift passes through all 16 chains and fails on a copy with two
 SI connections swapped; channels 10.02 um; 19 of 44,612 standard cells are SLVT (0.0%); 97.5% of the top's flops are
 behind clock gates.
+
+The ECO stage on run 11 (window 72 ps, not committed on)
+---------------------------------------------------------
+
+The stage padded 6 leaves, broke 1 wire (``repair_design``, RSZ-0038) and added 117 hold buffers for 125 endpoints
+within the 10 ps hold margin at FF; on the extracted parasitics and placement estimates the top then had no setup or
+hold miss. The nets of 4,208 cells' pins were routed again (the touched nets and those of every cell within a micron of
+a new cell). Detailed routing, with every other net kept as routed in its first three iterations, counted 11,874
+violations after the first and 1,286 after the second, and stopped in the third with DRT-1231 (no access point) on
+``u_ring/write_data[12]$_DFF_P_/D``. A run without the neighbours' nets had stopped on the same pin in the same
+iteration. The stage stays off, run 11's figures above are those of the layout without it, and the pin's access is
+the next thing to find.
+
+Power ratios on run 11's final netlists (``scripts/power_ratios.py``): idle 5.7% and two lanes 31.7% of the workload's
+standard-cell power, against 15% and 40%.

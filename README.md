@@ -16,7 +16,8 @@ and the clock figures that run 9 missed now pass (port skew 35.7 ps, clock-pin s
 `signoff/pending`: hold misses by 5.7 ps at FF on 3 scan connections that hold no cell, and one clock-gate enable has
 346.5 ps of slew against 320 ps at the end of a 187 um wire. The flat clock skew through both levels is 108.2 ps against
 100 ps. An ECO on the extracted layout (`flow/clock_eco.tcl`, stage `5_2_clock_eco`) that pads early clock leaves,
-breaks long wires and repairs hold is written, but has not yet routed clean (`runs/top-r11.rst`). The top is not
+breaks long wires and repairs hold is written, but its detailed route stopped on a pin without an access point
+(`runs/top-r11.rst`), so the stage is off. The top is not
 signed off.
 
 ## Targets
@@ -36,7 +37,7 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 | SLVT share | at most 25% | 0% (tile), 0.0% (top: 19 of 44,612 standard cells, after the ECO) (`scripts/slvt_share.py` on the final databases) | runs/tile-r11, runs/top-r11 | 59f42c2, edb5efa |
 | Flops behind clock gates | at least 92% | 99.9% (tile), 97.5% (top) in the synthesized netlists (`scripts/gated_flops.py`) | runs/tile-r11, runs/top-r09 | d439dd4 |
 | Static IR drop | 0.5% tile, 2.5% top | tile: passes sign-off's `ir` check; top: 1.16% on VDD and 1.30% on VSS, fed at the modeled bumps (sign-off's `ir` check) | runs/tile-r11, runs/top-r11 | 59f42c2, edb5efa |
-| Idle and two-lane power | 15% and 40% of full load | idle 5.6% and two lanes 31.6% of the workload's standard-cell power on the final netlists of top run 9 and tile run 11 with their parasitics (`scripts/power_ratios.py`; SRAM power, an estimate, is left out) | runs/top-r09 | 96bf86f |
+| Idle and two-lane power | 15% and 40% of full load | idle 5.7% and two lanes 31.7% of the workload's standard-cell power on the final netlists of top run 11 and tile run 11 with their parasitics (`scripts/power_ratios.py`; SRAM power, an estimate, is left out) | runs/top-r11 | edb5efa |
 | Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops, shift passes on the routed tile; top: 16 chains of 45 to 2,065 flops with 31 lockup latches, shift passes through all 16 on the final netlist and fails on a copy with two SI connections swapped | runs/tile-r11, runs/top-r11 | 59f42c2, edb5efa |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks); top: SIGNOFF FAIL, 26 checks pass, slack (hold on 3 scan connections), electrical (one pin's slew) and clocks (only its three pending rows, which its figures cleared) fail (run top_r11, runs/top-r11) | runs/tile-r11, runs/top-r11 | 59f42c2, edb5efa |
 
