@@ -1,5 +1,5 @@
 # views for chip integration, from the final databases of both levels
-.PHONY: handoff handoff-faults
+.PHONY: handoff handoff-faults pin-table pin-table-faults
 
 HANDOFF := $(BUILD)/handoff
 # The final databases. Named by another spelling of the same folder (make handoff HANDOFF_FINAL=$PWD/build), they
@@ -153,6 +153,31 @@ $(foreach check,SS_setup FF_hold,$(HANDOFF_LOGS)/timing_shift_$(check).log): $(H
 # every file with its size, checksum and commit, once each has been read back
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) flow/handoff_manifest.py
 	python3 flow/handoff_manifest.py $(HANDOFF) $@ $(HANDOFF_FILES)
+
+# The pin table of the integration notes, from the top's abstract. PIN_TABLE_RUN is printed in the table and changes
+# with the views that are handed over.
+PIN_TABLE_LEF := $(HANDOFF)/vbp_top.lef
+PIN_TABLE_RUN := top run 12
+
+pin-table: doc/vbp_top_pins.rst
+
+doc/vbp_top_pins.rst: $(PIN_TABLE_LEF) flow/pin_table.py
+	python3 flow/pin_table.py $< --run "$(PIN_TABLE_RUN)" --out $@.tmp
+	mv $@.tmp $@
+
+PIN_TABLE_FAULTS := $(BUILD)/flow/pin_table_faults
+
+# the table must refuse a pin on no edge: rst_n moved 10 um into the block
+pin-table-faults: $(PIN_TABLE_LEF) flow/pin_table.py
+	@rm -rf $(PIN_TABLE_FAULTS) && mkdir -p $(PIN_TABLE_FAULTS)
+	awk '/^  PIN rst_n$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 10; $$4 += 10; moved = 0 } { print }' $< \
+	  > $(PIN_TABLE_FAULTS)/vbp_top_inward.lef
+	! cmp -s $< $(PIN_TABLE_FAULTS)/vbp_top_inward.lef
+	! python3 flow/pin_table.py $(PIN_TABLE_FAULTS)/vbp_top_inward.lef --run fault --out $(PIN_TABLE_FAULTS)/pins.rst \
+	  > $(PIN_TABLE_FAULTS)/pin_table.log 2>&1
+	grep -q "^  rst_n touches no edge of the [0-9.]* x [0-9.]* um outline$$" $(PIN_TABLE_FAULTS)/pin_table.log
+	! test -e $(PIN_TABLE_FAULTS)/pins.rst
+	@cat $(PIN_TABLE_FAULTS)/pin_table.log
 
 # Each script must fail on a bad input: a stream short of a tile, constraints that differ, an abstract short of a
 # pin, a model with a renamed pin, parasitics that miss nets, a stray file beside the views, and for the writers a
