@@ -9,6 +9,110 @@ to 15), and ``clk`` enters at the middle of the north edge. The deframer is best
 the control processor to the east. The outline is 375.84 x 245.16 um, set from the tile's as described under Floorplan
 in the Architecture document.
 
+The views and figures below are those of top run 12 with tile run 11, unless a figure names another run. Sign-off gave
+SIGNOFF PASS at both levels there (run top_r12 for the top). One target is not met in that run: the clock skew through
+both levels sits at its limit, as given under Clocks.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases into ``build/handoff`` and reads each one
+back with the tool that would use it. A ``MANIFEST`` lists every file with its size, SHA-256 checksum and the commit
+it was built from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents and use
+   * - ``vbp_top.gds``, ``vbp_tile.gds``
+     - Streams. The top's stream contains the tile's layout, placed eight times. The kit has no layout for
+       ``fakeram7_256x32``, so its 16 instances are empty cells, which the SRAM's own stream must fill by name before
+       the chip's DRC and LVS
+   * - ``vbp_top.v``, ``vbp_tile.v``
+     - Netlists without supply pins, for timing and simulation, with the scan chains stitched. The top's netlist holds
+       the tiles (``u_tile0`` to ``u_tile7``) and the SRAMs as cells
+   * - ``vbp_top.pg.v``, ``vbp_tile.pg.v``
+     - Netlists with supply pins, for LVS. Fill, decap and tap cells are left out of both netlists
+   * - ``vbp_top_{SS,TT,FF}.spef``, ``vbp_tile_{SS,TT,FF}.spef``
+     - Parasitics of one level each, the top's ending at the tile pins. ASAP7 has one set of extraction rules, so the
+       three files of a level are the same
+   * - ``vbp_top.func.sdc``, ``vbp_top.shift.sdc``
+     - The top's constraints of each mode, standing alone: port budgets written as numbers against their reference
+       registers and nothing sourced
+   * - ``vbp_top.lef``
+     - The top's abstract: signal pins, obstructions on M1 to M7 over the whole outline, and the VDD and VSS straps on
+       M8 and M9 as supply pins (see Pins and Power)
+   * - ``vbp_top_{SS,TT,FF}.lib``
+     - The top's timing model in ``func``, one corner written in each session and without driving cells
+   * - ``vbp_tile.lef``, ``vbp_tile_{SS,TT,FF}.lib``
+     - The tile's abstract and timing models, as the top was built with them
+
+The views fit together by level. The top's netlist, parasitics and Liberty model time the top with each tile as a cell
+of the tile's Liberty model, while the tile's views add the inside of the tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 26 30
+
+   * - Use
+     - Netlist
+     - Parasitics
+     - Other views
+   * - Block timing
+     - ``vbp_top.v``
+     - ``vbp_top_<corner>.spef``
+     - The kit's LVT, SLVT and RVT libraries, the SRAM's library and ``vbp_tile_<corner>.lib``
+   * - Flat timing
+     - ``vbp_top.v`` and ``vbp_tile.v``
+     - ``vbp_top_<corner>.spef``, and ``vbp_tile_<corner>.spef`` under each ``u_tile*`` instance by ``read_spef -path``
+     - The kit's LVT, SLVT and RVT libraries and the SRAM's library
+   * - Chip timing
+     - 
+     - 
+     - ``vbp_top_<corner>.lib``
+   * - Chip floorplan and routing
+     - 
+     - 
+     - ``vbp_top.lef``, which needs neither ``vbp_tile.lef`` nor the SRAM's LEF
+   * - Chip LVS
+     - ``vbp_top.pg.v`` and ``vbp_tile.pg.v``
+     - 
+     - ``vbp_top.gds``, once the SRAM's stream is merged
+
+Both timing uses read the SDC of the mode. Read with the top's netlist and SPEF, the SDC alone gives the flow's worst
+setup and hold within 1 ps (top run 12: setup 15.63 ps at SS against the flow's 16.33 ps, hold 4.69 ps at FF in both).
+The top's Liberty model times the tiles through the tile's, so it leaves out paths inside a tile. In ``shift``, OpenSTA
+with the kit's libraries passes no clock edge through a clock gate whose enable is held high, so the registers behind
+those gates stay untimed unless the condition on the gate's clock arcs is removed, as the project's flat timing does.
+
+Pins
+----
+
+The signal pins lie in the band between the tile rows, on M4 on the west and east edges, with ``clk`` on M5 at the
+middle of the north edge. Each pin is 0.24 um deep and 0.024 um wide and sits on a routing track of its layer. The
+south edge has no pins. In the table, order counts from the south end of the west and east edges and from the west end
+of the north edge, and each bus lists its bits in the order in which they are met. From and To give the centres of the
+first and last pin of a row along the edge, measured from the block's south-west corner.
+
+.. include:: vbp_top_pins.rst
+
+Keep-out and blockages
+----------------------
+
+The block's layout reaches its outline on every side. Standard cells and the M1 and M2 rails of the band run to the
+west and east edges, the tiles abut the north and south edges, and the M8 and M9 straps span the whole outline. The M9
+straps run 0.009 um past the north and south edges in the stream, and the LEF clips them to the outline (top run 12).
+The chip must therefore leave a ring 2 um wide around the outline free of its own cells and of its wires on M1 to M9,
+except for the wires that enter the block's signal pins. The 2 um is the keep-out that the block keeps around its own
+tiles and SRAMs, and twice the widest spacing rule of the technology LEF (1.0 um between wide M8 or M9 wires).
+
+The LEF obstructs M1 to M7 and the threshold-voltage layers over the whole outline, so no chip wire crosses the block
+below M8. M8 and M9 are not obstructed, but the block's straps fill them at 3.6 um centres with 1.62 um gaps, so the chip
+routes no signal over the block on those layers. Where the chip's own M8 and M9 grid reaches the block, it stops at the
+ring or continues the block's straps with the same net, width and position.
+
 Clocks
 ------
 
@@ -88,49 +192,6 @@ The block takes the specification's limit of 3% static drop per rail, of which 0
 measured from the feed points. The drop in the package, the bumps and any chip metal above the block is the chip's. The
 power of the three loads (workload, idle and two active lanes) is handed over in the power summary, with the SRAM
 figures marked as estimates.
-
-Hand-off views
---------------
-
-``make handoff`` writes the views of both levels from their final databases into ``build/handoff`` and reads each one
-back with the tool that would use it. A ``MANIFEST`` lists every file with its size, SHA-256 checksum and the commit
-it was built from. The README states whether the run that the views come from has signed off.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - File
-     - Contents and use
-   * - ``vbp_top.gds``, ``vbp_tile.gds``
-     - Streams. The top's stream contains the tile's layout, placed eight times. The kit has no layout for
-       ``fakeram7_256x32``, so its 16 instances are empty cells, which the SRAM's own stream must fill by name before
-       the chip's DRC and LVS
-   * - ``vbp_top.v``, ``vbp_tile.v``
-     - Netlists without supply pins, for timing and simulation, with the scan chains stitched
-   * - ``vbp_top.pg.v``, ``vbp_tile.pg.v``
-     - Netlists with supply pins, for LVS. Fill, decap and tap cells are left out of both netlists
-   * - ``vbp_top_{SS,TT,FF}.spef``, ``vbp_tile_{SS,TT,FF}.spef``
-     - Parasitics. ASAP7 has one set of extraction rules, so the three files of a level are the same
-   * - ``vbp_top.func.sdc``, ``vbp_top.shift.sdc``
-     - The top's constraints of each mode, standing alone: port budgets written as numbers against their reference
-       registers and nothing sourced. Read with the top's netlist and SPEF they give the flow's worst setup and hold
-       within 1 ps
-   * - ``vbp_top.lef``
-     - The top's abstract: signal pins on M4, ``clk`` on M5, obstructions on M1 to M7 over the whole outline, and the
-       VDD and VSS straps on M8 and M9 (1.98 um at a 7.2 um pitch) as supply pins, which the chip's grid joins from
-       above
-   * - ``vbp_top_{SS,TT,FF}.lib``
-     - The top's timing model in ``func``, one corner written in each session and without driving cells
-   * - ``vbp_tile.lef``, ``vbp_tile_{SS,TT,FF}.lib``
-     - The tile's abstract and timing models, as the top was built with them
-
-For timing at block level, read ``vbp_top.v`` with the kit's LVT, SLVT and RVT libraries, the SRAM's library and
-``vbp_tile_<corner>.lib``, then ``vbp_top_<corner>.spef`` and the SDC of the mode. For flat timing, also read
-``vbp_tile.v`` and read ``vbp_tile_<corner>.spef`` under each ``u_tile*`` instance with ``read_spef -path``. The top's
-Liberty times the tiles through the tile's Liberty, so it leaves out paths inside a tile. In ``shift``, OpenSTA with
-the kit's libraries passes no clock edge through a clock gate whose enable is held high, so the registers behind those
-gates stay untimed unless the condition on the gate's clock arcs is removed, as the project's flat timing does.
 
 Test
 ----
