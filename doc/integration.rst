@@ -121,11 +121,123 @@ clock of the deframer and the decoder as well, because both streams are synchron
 and may have any phase and frequency relation to ``clk``, since all crossings between them are synchronized inside the
 block. No port is on a divided clock.
 
-The block's insertion delay from its ``clk`` pin to every flop and SRAM clock pin is at most 595 ps, with at most 100 ps
-of skew. The LDPC decoder and the fronthaul deframer are built to the same figures, so the chip's clock tree must reach
-the three blocks' ``clk`` pins at the same time. The stream budgets then hold between the registers on both sides of
-each stream, because they are measured from the mean clock arrival at the port registers (Port budgets in the
-Architecture document).
+The specification allows at most 595 ps of insertion delay and 100 ps of skew from the ``clk`` pin to every flop and
+SRAM clock pin of both levels. The LDPC decoder and the fronthaul deframer are built to the same figures, so the chip's
+clock tree must reach the three blocks' ``clk`` pins at the same time. The measured figures below are midway between
+early and late arrival, on both final netlists with sign-off's parasitics, and they are the ``all sinks`` lines that
+``make clock-tree`` (``scripts/clock_tree.tcl``) writes to ``build/timing/clock_tree.txt``. A later run replaces the
+rows together with their run.
+
+.. list-table:: Clock tree through both levels
+   :header-rows: 1
+   :widths: 12 10 12 26 14 26
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion delay
+     - Skew
+     - Run
+   * - ``clk``
+     - SS
+     - 29,052
+     - 446.4 to 546.4 ps
+     - 100.0 ps
+     - top run 12, tile run 11
+   * - ``clk``
+     - TT
+     - 29,052
+     - 327.7 to 418.9 ps
+     - 91.2 ps
+     - top run 12, tile run 11
+   * - ``clk``
+     - FF
+     - 29,052
+     - 257.5 to 346.4 ps
+     - 88.8 ps
+     - top run 12, tile run 11
+   * - ``ring_clk``
+     - SS
+     - 50
+     - 128.7 to 133.1 ps
+     - 4.4 ps
+     - top run 12
+   * - ``ring_clk``
+     - FF
+     - 50
+     - 74.5 to 77.9 ps
+     - 3.4 ps
+     - top run 12
+
+The insertion delay meets its limit with 48.6 ps to spare at SS. The skew of ``clk`` at SS sits at its limit of 100 ps
+in top run 12. Unrounded it exceeds the limit by less than 0.05 ps, so the script judges it failed, and the miss stands
+in ``signoff/pending``. The chip gets no skew margin from this run. The earliest sinks are the top's own flops (446.4 ps)
+and the latest are the flops of tile 5 (546.4 ps). Tile run 12 and top run 13 rebuild both trees to close this, and
+neither is in the views, since top run 13 did not reach detailed routing.
+
+Port budgets
+------------
+
+Each budget is the external delay on the chip's side of the pin, for inputs and outputs alike, with a minimum of 0 ps.
+It is counted from the mean clock arrival at the top's registers, so the block's insertion delay neither adds to it nor
+takes from it. The stream budgets then hold between the registers on both sides of each stream, once the neighbour's
+registers see the same clock arrival. The derivation is under Port budgets in the Architecture document, and
+``constraints/vbp_top.func.sdc`` and ``constraints/vbp_top.shift.sdc`` set them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 14 14 14
+
+   * - Interface
+     - Ports
+     - ``func``
+     - ``shift``
+     - Clock
+   * - Sample input
+     - ``sin_tvalid``, ``sin_tdata``, ``sin_tlast`` in, ``sin_tready`` out
+     - 530 ps
+     - 4 ns
+     - ``clk``
+   * - LLR output
+     - ``llr_tready`` in, ``llr_tvalid``, ``llr_tdata``, ``llr_tkeep``, ``llr_tlast`` out
+     - 590 ps
+     - 4 ns
+     - ``clk``
+   * - Operation queue
+     - ``opq_valid``, ``opq_data`` in, ``opq_ready``, ``opq_idle`` out
+     - 470 ps
+     - 4 ns
+     - ``clk``
+   * - Configuration ring
+     - ``ring_in_valid``, ``ring_in_data`` in, ``ring_out_valid``, ``ring_out_data`` out
+     - 4 ns
+     - 4 ns
+     - ``ring_clk``
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
+     - 470.4 ps (40%)
+     - 4 ns (40%)
+     - ``clk``
+   * - Core reset
+     - ``rst_n`` in
+     - 1176 ps
+     - 10 ns
+     - ``clk``
+   * - Ring reset
+     - ``ring_rst_n`` in
+     - 10 ns
+     - 10 ns
+     - ``ring_clk``
+
+In top run 12 the mean clock arrival was 477.2 ps after the ``clk`` pin at SS and 290.3 ps at FF, and 131.4 ps and
+76.8 ps after the ``ring_clk`` pin. The registers on port paths lay within 25.9 ps of it (sign-off's port skew,
+top_r12). The hand-off SDC writes the reference with ``-reference_pin`` as one register whose clock arrives at the mean
+(``u_sample_in/entry_group[20]`` for ``clk`` and ``u_ring/ring_out_data[0]`` for ``ring_clk`` in ``func``). The
+resets are bounded differently, by a maximum delay of one period from the pin and without a hold check, because they
+assert asynchronously and are released through a synchronizer.
+
+The tightest port path of top run 12 runs from ``llr_tready`` into the clock-gate enable of the LLR output, with 1.0 ps
+of setup slack at SS in flat timing, so the decoder must keep exactly to its 590 ps.
 
 Resets
 ------
