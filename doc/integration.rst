@@ -296,14 +296,77 @@ each hop count finds the processors, which return 0x5642_0001.
 Power
 -----
 
-The block has one supply pair, VDD and VSS, always on. Its supply pins are the M9 straps of the top. The chip must feed
-them at points under its bump pads. The block's IR-drop analysis models a pad on a pitch of about 50 um over the whole
-outline, and its figures hold only for a bump map at least that dense over the block.
+The block has one supply pair, VDD and VSS, always on. Its supply pins are the M8 and M9 straps of the top, which
+``flow/top_grid.tcl`` draws over the whole outline and ``vbp_top.lef`` gives as pins. VDD and VSS alternate every
+3.6 um on both layers. Below them the block's own M7 straps and macro grids carry the supply down to the rails, the
+tiles and the SRAMs, and the chip has no access to those.
 
-The block takes the specification's limit of 3% static drop per rail, of which 0.5% is the tiles' and 2.5% the top's,
-measured from the feed points. The drop in the package, the bumps and any chip metal above the block is the chip's. The
-power of the three loads (workload, idle and two active lanes) is handed over in the power summary, with the SRAM
-figures marked as estimates.
+.. list-table:: Supply straps of vbp_top, top run 12
+   :header-rows: 1
+   :widths: 10 18 12 14 26 20
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a net
+     - Centre of the first strap
+     - Straps of a net
+   * - M8
+     - west to east
+     - 1.98 um
+     - 7.2 um
+     - VSS at y = 2.0 um, VDD at y = 5.6 um
+     - 34
+   * - M9
+     - south to north
+     - 1.98 um
+     - 7.2 um
+     - VSS at x = 2.0 um, VDD at x = 5.6 um
+     - 52
+
+The chip must feed the M9 straps from bumps above the block, spread over the whole outline, and not from the block's
+edges. Sign-off's IR-drop analysis assumes the bump map in ``signoff/vbp_top.bumps.toml``, which ``flow/bumps.py``
+writes from the routed grid. It has 15 columns 25 um apart from x = 12.92 um and 5 rows 50 um apart from y = 22.58 um,
+with VDD and VSS alternating along each row and from row to row, so each rail has a bump every 50 um in both directions
+(38 VDD and 37 VSS bumps). Each bump is a 16 um pad centred on the nearest M9 strap of its rail, and it feeds the three
+straps of its rail under the pad at three points each, 342 points on VDD and 333 on VSS. The drop figures below hold
+only for a bump map at least this dense over the block, with every bump on straps of its own net.
+
+The specification limits the static drop to 3% of each rail, taking 2.0 mW for each SRAM. The Architecture document
+splits it 0.5% to the tile and 2.5% to the top (Power), and that split accounts for the whole 3%, leaving nothing for
+the package, the bumps and the chip's metal down to the M9 straps. The chip can count only on what the block was
+measured to use. Sign-off analyses the drop at 0.7 V with the workload's power, with ideal supplies at the feed points.
+
+.. list-table:: Static IR drop of the block and what it leaves to the chip
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Rail
+     - Top (top_r12)
+     - Tile (tile run 11)
+     - Inside the block
+     - Left outside the block
+   * - VDD
+     - 1.13% (7.91 mV)
+     - 0.15% (1.08 mV)
+     - 1.28% (8.99 mV)
+     - 1.72% (12.0 mV)
+   * - VSS
+     - 1.27% (8.87 mV)
+     - 0.23% (1.61 mV)
+     - 1.50% (10.5 mV)
+     - 1.50% (10.5 mV)
+
+The block's share adds the worst points of the two levels, which lie in different places (the top's in the bank slice
+of bank 11 at the middle of the band, the tile's at a clock buffer), so it is an upper bound. With the views of top
+run 12 the chip therefore has at least 1.50% of each rail for its own drop (10.5 mV on VSS, 12.0 mV on VDD). A later
+run that uses more of its share leaves the chip less.
+
+In sign-off's workload run (top_r12, TT) the block draws 124.9 mW. Of this, 9.2 mW is in the top's own cells, 44.3 mW
+in the eight tiles at tile run 11's 5.54 mW each, and 71.4 mW in the SRAMs, each taken at its Liberty view's power plus
+the specification's 2.0 mW. The IR-drop analysis uses the same figures. ``make power-ratios`` writes the standard-cell
+power of the workload, idle and two-lane loads to ``build/power/power_summary.rst``, with the SRAM figures marked as
+estimates. ``make handoff`` does not copy that summary into the views.
 
 Test
 ----
