@@ -371,12 +371,51 @@ estimates. ``make handoff`` does not copy that summary into the views.
 Test
 ----
 
-Scan is full. The block has 16 chains from ``scan_in`` to ``scan_out``. Chain 0 holds the ring node's flops on
-``ring_clk``, and chains 1 to 15 are on ``clk`` and thread the 32 chains of the tiles with the top's own flops. The
-ports of chains 0 to 7 are on the west edge and those of chains 8 to 15 on the east. Both clocks shift at 100 MHz. The
-longest chain holds 2,065 flops and the others about 1,910. Where a chain passes between the top's clock tree and a
-tile's, a lockup latch (DLLx1) clocked from the launching side holds its bit for half a cycle. ``scan_en`` opens all
-clock gates, and ``test_mode`` takes both resets straight from their pins. In functional operation the chip must hold
-``scan_en`` and ``test_mode`` low. The chains are stitched after placement, and their order is in each level's final
-netlist and in ``reports/scan_chains.txt`` of each level's build. The asynchronous-reset stages of the two reset
-synchronizers and the first stage of every synchronizer are not scanned.
+Scan is full. The block has 16 chains from ``scan_in`` to ``scan_out``, built per clock domain and stitched after
+placement. Chain 0 holds the ring node's flops on ``ring_clk``, and chains 1 to 15 are on ``clk`` and thread the 32
+chains of the tiles with the top's own flops. The ports of chains 0 to 7 are on the west edge and those of chains 8 to
+15 on the east. The lengths below are those of ``reports/scan_chains.txt`` in the top's build (top run 12), counted in
+flops, lockup latches aside.
+
+.. list-table:: Scan chains of vbp_top, top run 12
+   :header-rows: 1
+   :widths: 12 12 46 14 16
+
+   * - Chain
+     - Clock
+     - Contents
+     - Flops
+     - ``scan_out``
+   * - 0
+     - ``ring_clk``
+     - The ring node
+     - 45
+     - Inverted
+   * - 1
+     - ``clk``
+     - Tile chains 0 to 2 of lane 0
+     - 2,064
+     - As shifted in
+   * - 2 to 14
+     - ``clk``
+     - Two tile chains each, with 535 or 536 of the top's flops and one to four lockup latches
+     - 1,912 each
+     - As shifted in
+   * - 15
+     - ``clk``
+     - Tile chains 1 to 3 of lane 7
+     - 2,065
+     - Inverted
+
+Each scan flop takes the previous one's inverted output, so a chain of odd length inverts the data it shifts. Where a
+chain passes between the top's clock tree and a tile's, a lockup latch (31 in all, DLLx1 to DLLx3 after sizing) clocked
+from the launching side holds its bit for half a cycle. The two stages of each reset synchronizer that clear
+asynchronously and the first stage of every synchronizer are not scanned, 9 flops in all.
+
+In shift both clocks run at 100 MHz, and ``scan_en`` and ``test_mode`` are held high for the whole shift.
+``scan_en`` opens every clock gate, and ``test_mode`` takes both resets straight from their pins, past the
+synchronizers, so ``rst_n`` and ``ring_rst_n`` must be held high as well. Only ``func`` and ``shift`` are constrained
+modes of the block, so capture has no constraints of its own. In functional operation the chip must hold ``scan_en``
+and ``test_mode`` low. ``make top-scan-shift`` shifts through all 16 chains of the final netlist and fails on a copy
+with two scan inputs exchanged (top run 12).
+
