@@ -10,8 +10,8 @@ the control processor to the east. The outline is 375.84 x 245.16 um, set from t
 in the Architecture document.
 
 The views and figures below are those of top run 12 with tile run 11, unless a figure names another run. Sign-off gave
-SIGNOFF PASS at both levels there (run top_r12 for the top). One target is not met in that run: the clock skew through
-both levels sits at its limit, as given under Clocks.
+SIGNOFF PASS at both levels there (run top_r12 for the top). One target is not met in that run, the clock skew through
+both levels, which sits at its limit (see Clocks).
 
 Hand-off views
 --------------
@@ -335,7 +335,7 @@ only for a bump map at least this dense over the block, with every bump on strap
 The specification limits the static drop to 3% of each rail, taking 2.0 mW for each SRAM. The Architecture document
 splits it 0.5% to the tile and 2.5% to the top (Power), and that split accounts for the whole 3%, leaving nothing for
 the package, the bumps and the chip's metal down to the M9 straps. The chip can count only on what the block was
-measured to use. Sign-off analyses the drop at 0.7 V with the workload's power, with ideal supplies at the feed points.
+measured to use. Sign-off computes the drop at 0.7 V with the workload's power and ideal supplies at the feed points.
 
 .. list-table:: Static IR drop of the block and what it leaves to the chip
    :header-rows: 1
@@ -419,3 +419,25 @@ modes of the block, so capture has no constraints of its own. In functional oper
 and ``test_mode`` low. ``make top-scan-shift`` shifts through all 16 chains of the final netlist and fails on a copy
 with two scan inputs exchanged (top run 12).
 
+Estimates and unchecked items
+-----------------------------
+
+The kit's ``fakeram7_256x32`` has an abstract LEF, a Liberty view at the typical corner only and no layout, so every
+figure that involves the SRAMs is an estimate.
+
+- Timing through the SRAMs comes from the typical view at every corner, with 10% early and late derates on its cells.
+- Sign-off takes each SRAM at its Liberty view's power plus the specification's 2.0 mW, and so do the block's
+  124.9 mW and the IR drop under Power. The power summary lists the SRAMs both ways and leaves them out of the power
+  ratios.
+- The 16 SRAM cells of ``vbp_top.gds`` are empty. Sign-off's DRC and LVS (top_r12) took them as their LEF pins, so the
+  inside of an SRAM is first checked at the chip, once the SRAM's stream is merged.
+
+Sign-off's layout checks of top_r12 also cover less than a full deck, in these ways:
+
+- DRC ran its 258 rules on 190 of the die's 950 windows, drawn by sign-off, and did not judge the 239,056 markers in
+  the 19 rules that stock blocks break as well.
+- ASAP7 has no LVS deck. The stream's metal and vias were traced to the cells' pins with no device extracted, and the
+  tiles were traced to their pins without their inside, which the tile's own sign-off covers.
+- The kit has no antenna rules, so antennas are not checked at either level.
+- Equivalence with the synthesized netlist was proved with ``scan_en`` and ``test_mode`` at 0, and the scan outputs
+  were not compared. The shift simulation under Test covers the chains.

@@ -91,11 +91,12 @@ modes (`flat-timing`), insertion delay and skew from the `clk` port to every flo
 power ratios of the idle, two_lane and workload runs on the final netlists (`power-ratios`), the checks of gated flops,
 SLVT share, channels and tile utilization (`checks`), the reset simulation and the latencies (`latency`). It takes
 several hours. The project's scripts are shown to fail on a bad input by `make check-faults` and `make timing-faults`
-(both run on the final inputs of tile run 11 and top run 8) and `make power-faults` (on top run 8's final netlists, not
-run since the windows follow the testbench's marks).
+(both run on the final inputs of tile run 11 and top run 8), `make power-faults` (on top run 8's final netlists, not
+run since the windows follow the testbench's marks) and `make pin-table-faults` (on top run 12's abstract with `rst_n`
+moved off the edge).
 
 Other targets: the stages of each level (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
-`tile-views`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`), `make pictures`, `make handoff` (the views for chip integration in build/handoff, each read back by its tool), `make cases`
+`tile-views`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`), `make pictures`, `make handoff` (the views for chip integration in build/handoff, each read back by its tool), `make pin-table` (the table of the top's pins in the integration notes, written from the top's abstract), `make cases`
 (regenerates the vectors) and `make model` (the Murphi models, outside CI). Each stage saves its database, and stages
 rerun when the content of their inputs changes. The top's routed database goes through a threshold-voltage ECO
 (`flow/vt_eco.tcl`, stage `5_3_vt_eco`) before fill: on extracted parasitics, cells on paths that miss setup at SS and
