@@ -3,15 +3,21 @@
 
 POWER := $(BUILD)/power
 POWER_SUMMARY := $(POWER)/power_summary.rst
-POWER_INPUTS := $(BUILD)/vbp_top/final.v $(BUILD)/vbp_top/final.spef $(BUILD)/vbp_tile/final.v $(BUILD)/vbp_tile/final.spef \
-  $(LVT_LIBS_TT) $(DRIVER_LIB_TT) $(VT_ECO_LIBS_TT)
+
+# The folder of the final netlists and parasitics. Any other folder (make power-ratios POWER_FINAL=build/top_r12) is
+# taken by its absolute path, which matches no stage's rule, so the files are read as they stand and no stage runs.
+POWER_FINAL := $(BUILD)
+power_final := $(if $(filter-out $(BUILD),$(POWER_FINAL)),$(abspath $(POWER_FINAL)),$(BUILD))
+POWER_INPUTS := $(power_final)/vbp_top/final.v $(power_final)/vbp_top/final.spef $(power_final)/vbp_tile/final.v \
+  $(power_final)/vbp_tile/final.spef $(LVT_LIBS_TT) $(DRIVER_LIB_TT) $(VT_ECO_LIBS_TT)
 
 # Each run is measured between the start and end marks that the testbench prints (POWER MARK lines), which the
 # scripts place after the configuration and ahead of the last drain, and in the idle script's quiet stretch.
 POWER_RUNS := workload two_lane idle
 
-power_command = python3 scripts/power_ratios.py --top-netlist $(BUILD)/vbp_top/final.v --top-spef $(BUILD)/vbp_top/final.spef \
-  --tile-netlist $(BUILD)/vbp_tile/final.v --tile-spef $(BUILD)/vbp_tile/final.spef --libs $(LVT_LIBS_TT) $(DRIVER_LIB_TT) $(VT_ECO_LIBS_TT) \
+power_command = python3 scripts/power_ratios.py --top-netlist $(power_final)/vbp_top/final.v \
+  --top-spef $(power_final)/vbp_top/final.spef --tile-netlist $(power_final)/vbp_tile/final.v \
+  --tile-spef $(power_final)/vbp_tile/final.spef --libs $(LVT_LIBS_TT) $(DRIVER_LIB_TT) $(VT_ECO_LIBS_TT) \
   --sram-lib $(SRAM_LIB) --sdc $(vbp_top_SDC) --threads $(THREADS) --work $(POWER)/work
 
 power-ratios: $(POWER_INPUTS)
