@@ -5,7 +5,6 @@ import os
 import re
 import subprocess
 import sys
-import textwrap
 import time
 from pathlib import Path
 
@@ -22,7 +21,6 @@ parser.add_argument("--bench-root", default=str(root), help="folder holding tb/v
 parser.add_argument("--run", action="append", required=True, metavar="NAME",
                     help="bench run, measured between the POWER MARK lines that the testbench prints")
 parser.add_argument("--work", required=True)
-parser.add_argument("--summary", required=True)
 parser.add_argument("--estimate", action="store_true", help="allow a top without parasitics; every figure is marked")
 parser.add_argument("--scope", default="power_harness/tb/dut", help="instance of the design in the activity file")
 parser.add_argument("--stop-clock", type=int, default=0, metavar="CYCLES",
@@ -91,6 +89,29 @@ if missing:
     stop("missing input %s" % " ".join(missing))
 if not arguments.top_spef and not arguments.estimate:
     stop("no top SPEF; a run without top parasitics needs --estimate")
+
+# operating point and commit, for the power page
+corners = set(re.findall(r"_(SS|TT|FF)_", " ".join(Path(lib).name for lib in arguments.libs)))
+if len(corners) != 1:
+    stop("the libraries are of corners %s, not one" % (" ".join(sorted(corners)) or "none"))
+conditions = {}
+with open(arguments.libs[0]) as library:
+    for line in library:
+        found = re.match(r"\s*nom_(voltage|temperature)\s*:\s*([-0-9.]+)\s*;", line)
+        if found:
+            conditions[found.group(1)] = float(found.group(2))
+        if len(conditions) == 2:
+            break
+if len(conditions) != 2:
+    stop("%s gives no nominal voltage and temperature" % arguments.libs[0])
+print("power: corner %s, %g V, %g C, clk period %.0f ps" % (corners.pop(), conditions["voltage"],
+                                                           conditions["temperature"], arguments.period_ns * 1000))
+head = subprocess.run(["git", "-C", str(root), "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
+changed = subprocess.run(["git", "-C", str(root), "status", "--porcelain", "--untracked-files=no"],
+                         capture_output=True, text=True)
+if head.returncode != 0 or changed.returncode != 0:
+    stop("no commit for the testbench and scripts (git: %s)" % (head.stderr or changed.stderr).strip())
+print("power: testbench and scripts at commit %s%s" % (head.stdout.strip(), "+dirty" if changed.stdout.strip() else ""))
 
 # OpenSTA's SAIF reader takes no divider inside an instance name, while the netlists carry flattened names such
 # as \u_cmac/e2_rows_ac[40]$_DFF_P_ . Every escaped name is therefore rewritten to a plain one, in the
@@ -410,9 +431,7 @@ for name in windows:
     if abs(toggles - 2 * cycles) > 2:
         failures.append("%s: clk toggled %d times in a window of %d cycles" % (name, toggles, cycles))
         continue
-    results[name] = {"name": name, "first": first, "cycles": cycles,
-                     "traffic": (int(window.group(3)), int(window.group(4))),
-                     "sram_duty": enabled}
+    results[name] = {"name": name, "first": first, "cycles": cycles, "sram_duty": enabled}
     ready += [name, work / ("%s.saif" % stem), work / ("%s.power.txt" % stem)]
 
 # power at the typical corner, in one session for all runs
@@ -423,6 +442,7 @@ if ready:
     environment = dict(os.environ, LIBS=" ".join(arguments.libs), SRAM_LIB=arguments.sram_lib,
                        TILE_NETLIST=str(netlists / "vbp_tile.v"), TOP_NETLIST=str(netlists / "vbp_top.v"),
                        TILE_SPEF=str(tile_spef), TOP_SPEF=str(top_spef or ""), TILES=" ".join(tiles),
+                       MEMORIES=" ".join(memories),
                        SDC=str(Path(arguments.sdc).resolve()), SCOPE=arguments.scope, TILE_PORT_NETS=" ".join(
                            re.findall(r"^\s*assign\s+\S+\s*=\s*(\w+)\s*;", tile_text, re.M)),
                        RUNS=" ".join(str(item) for item in ready))
@@ -473,7 +493,6 @@ for name in windows:
           % (name, "%d+%d" % (first, cycles), figure["total"], figure["cells"][0], figure["cells"][1],
              figure["cells"][2], sum(figure["clock"]), figure["sram_lib"], figure["sram_spec"], mark))
 
-ratios = []
 full = results.get("workload")
 if not full:
     failures.append("workload: no figures")
@@ -482,71 +501,13 @@ for name in ("idle", "two_lane"):
         failures.append("%s: run not requested" % name)
         continue
     if name not in results or not full:
-        ratios.append((name, None))
         print("power: %s/workload no figure (limit %.0f%%) FAIL" % (name, limits[name]))
         continue
     ratio = 100 * results[name]["total"] / full["total"]
-    ratios.append((name, ratio))
     verdict = "PASS" if ratio <= limits[name] else "FAIL"
     if verdict == "FAIL":
         failures.append("%s at %.1f%% of the workload, limit %.0f%%" % (name, ratio, limits[name]))
     print("power: %s/workload %.1f%% (limit %.0f%%) %s%s" % (name, ratio, limits[name], verdict, mark))
-
-# one-page summary
-summary = Path(arguments.summary)
-summary.parent.mkdir(parents=True, exist_ok=True)
-rows = []
-for name in windows:
-    if name in results:
-        figure = results[name]
-        first, cycles = figure["first"], figure["cycles"]
-        rows.append([name, "%d to %d" % (first, first + cycles), "%d, %d" % figure["traffic"],
-                     "%.2f" % figure["total"], "%.2f" % figure["cells"][0], "%.2f" % figure["cells"][1],
-                     "%.3f" % figure["cells"][2], "%.2f" % sum(figure["clock"]),
-                     "%.1f" % (100 * figure["total"] / full["total"]) if full else "",
-                     "%.1f" % figure["sram_lib"], "%.1f" % figure["sram_spec"]])
-    else:
-        rows.append([name, "", "", "failed", "", "", "", "", "", "", ""])
-headers = ["Run", "Window (cycles)", "Operations, LLR beats", "Cells", "Internal", "Switching", "Leakage",
-           "Clock network", "Of workload (%)", "SRAM, Liberty", "SRAM, 2.0 mW each"]
-widths = [max(len(row[index]) for row in rows + [headers]) for index in range(len(headers))]
-rule = "  ".join("=" * width for width in widths)
-table = [rule, "  ".join(cell.ljust(width) for cell, width in zip(headers, widths)).rstrip(), rule]
-table += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-table.append(rule)
-verdicts = []
-for name, ratio in ratios:
-    load = "Idle" if name == "idle" else "The two-lane load"
-    if ratio is None:
-        verdicts.append("%s has no figure, so it fails the limit of %.0f%%." % (load, limits[name]))
-    else:
-        verdicts.append("%s takes %.1f%% of the workload's standard-cell power, against the limit of %.0f%% (%s)."
-                        % (load, ratio, limits[name], "pass" if ratio <= limits[name] else "fail"))
-title = "Power of the three loads" + (" (ESTIMATE)" if arguments.estimate else "")
-paragraphs = []
-if arguments.estimate:
-    paragraphs.append("Every figure on this page is an estimate, because the top has no extracted parasitics and no "
-                      "clock tree.")
-paragraphs += [
-    "Standard-cell power is taken at the typical corner (TT, 0.7 V, 25 C) on the netlists of vbp_top and vbp_tile, "
-    "with the tile's extracted parasitics on all eight instances%s, at a clk period of %.0f ps. Activity comes from "
-    "a zero-delay simulation of the netlists under the testbench over a window of each run, so glitches are not "
-    "counted. Each window runs from the testbench's start mark to its end mark in that run, so the workload and "
-    "two-lane windows cover the same stretch of their scripts and the idle window lies in the quiet stretch of its "
-    "script. Power is in mW." % (" and the top's own" if top_spef else "",
-                                                          arguments.period_ns * 1000),
-    "\n".join(table),
-    "Internal, switching and leakage power add up to the standard-cell total. The clock network is the part of that "
-    "total in clock-tree buffers and clock gates, while the clock pins of the flops count as sequential power.",
-    "The SRAM figures are estimates and are not in the ratios, because the kit's SRAM view is abstract. The first "
-    "is what the kit's Liberty view gives at the simulated activity. The second takes the specification's 2.0 mW for each of "
-    "the 16 banks, scaled by the share of the window in which the bank is enabled.",
-    " ".join(verdicts)]
-lines = [title, "=" * len(title), ""]
-for paragraph in paragraphs:
-    lines += [paragraph if paragraph.startswith("=") else textwrap.fill(paragraph, 110), ""]
-summary.write_text("\n".join(lines))
-print("power: summary in %s" % summary)
 
 for label, seconds, memory in timings:
     print("power: time %-20s %7.0f s %6.1f GB" % (label, seconds, memory))

@@ -59,6 +59,16 @@ foreach line [split $parasitics "\n"] {
 }
 puts [lindex [split $parasitics "\n"] 0]
 
+# groups of the page: the eight tiles, the 16 SRAMs and the top's own cells
+set tiles [get_cells $::env(TILES)]
+set memories [get_cells $::env(MEMORIES)]
+set own_cells {}
+foreach cell [get_cells -filter "is_hierarchical == 0" *] {
+  if {[get_full_name $cell] ni $::env(MEMORIES)} {
+    lappend own_cells $cell
+  }
+}
+
 # Every activity file comes from the same simulator and so covers the same pins, and each one replaces the last.
 foreach {name saif report} $::env(RUNS) {
   puts "run $name"
@@ -82,9 +92,28 @@ foreach {name saif report} $::env(RUNS) {
   report_power -format json -digits 6
   set json [sta::redirect_string_end]
 
+  sta::redirect_string_begin
+  report_power -instances $tiles -format json -digits 6
+  set tile_json [sta::redirect_string_end]
+  sta::redirect_string_begin
+  report_power -instances $memories -format json -digits 6
+  set memory_json [sta::redirect_string_end]
+  set own_internal 0.0
+  set own_switching 0.0
+  set own_leakage 0.0
+  foreach cell $own_cells {
+    lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching leakage
+    set own_internal [expr {$own_internal + $internal}]
+    set own_switching [expr {$own_switching + $switching}]
+    set own_leakage [expr {$own_leakage + $leakage}]
+  }
+
   set channel [open $report w]
   puts $channel "annotated_pct [expr {$pins ? 100.0 * $simulated / $pins : 0.0}]"
   puts $channel "tile_nets_without_parasitics $tile_unannotated"
   puts $channel "json [string map {"\n" " "} $json]"
+  puts $channel "tiles_json [string map {"\n" " "} $tile_json]"
+  puts $channel "memories_json [string map {"\n" " "} $memory_json]"
+  puts $channel "top_cells [llength $own_cells] $own_internal $own_switching $own_leakage"
   close $channel
 }
