@@ -28,8 +28,8 @@ power_measure = @mkdir -p $(POWER) && { $(power_command) $(foreach run,$(POWER_R
 power-ratios: $(POWER_INPUTS)
 	$(power_measure)
 
-# The same measurement for the power page, made again only when an input has changed. A failed log is kept, and the
-# page's generator then refuses it.
+# The same measurement for the power page, made again only when an input has changed. The log of a failed
+# measurement is kept, and the page's generator refuses a log that lacks any run's figures.
 .PRECIOUS: $(POWER)/power_ratios.log
 $(POWER)/power_ratios.log: $(POWER_INPUTS) $(POWER_SCRIPTS)
 	$(power_measure)
