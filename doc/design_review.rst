@@ -6,9 +6,10 @@ specification's requirements and the plan. Each fault was reported with a case t
 step by step, and the plan was then fixed. The Architecture document is the fixed plan. Findings R1 to R8 are serious
 and R9 to R17 minor. A second review of the plan gave R18 to R22.
 
-The last column names the test or run that covers each finding. Bench runs are named by their ``test`` plusarg, and
-every one of them passes on the RTL with ``RF_ENTRIES`` 8 (sign-off's bench check, commit d439dd4) and on the tile's
-netlists from random starts (gatesim, tile run 10). Covers that need runs not yet made are marked as not run.
+The last column names the test or run that covers each finding, and every cover has been run. Bench runs are named by
+their ``test`` plusarg. All twelve bench entries pass in sign-off's bench check of run top_r12 (commit ded8525) and of
+tile run 12 (commit 44c5140), with ``RF_ENTRIES`` 8. In top_r12 they also pass in gate-level simulation on the
+synthesized and the final netlists, from three random starts and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,8 @@ netlists from random starts (gatesim, tile run 10). Covers that need runs not ye
        rest of the LLRs are lost.
      - serious
      - A ``DEMAP`` step is issued only against credits for its bytes in a 20-beat LLR FIFO.
-     - ``test=demap``, with ``llr_tready`` low for hundreds of cycles and with random back-pressure, at every order,
-       counting all LLRs.
+     - ``test=demap``, with ``llr_tready`` low for 300 to 450 cycles at a time and with random back-pressure, at
+       every order, counting all LLRs.
    * - R2
      - An eight-lane ``LOAD`` into r3 is followed at once by an operation with mask 0x03. Lanes 2 to 7 lose their
        clock with up to 14 steps in flight, their returns meet an unclocked T register, and the frozen steps resume
@@ -73,35 +74,40 @@ netlists from random starts (gatesim, tile run 10). Covers that need runs not ye
        about 170 ps more, against about 1000 ps of usable stage.
      - serious
      - Regions are found by parallel comparisons, and the demapper spans four stages (M1 to M4).
-     - Placed timing of the tile at SS (tile runs 6 and 8 in runs/). The demapper's worst path kept 133 ps of slack in
-       run 6, and the routed tile passes sign-off's setup check at every corner with +41.6 ps (tile run 10).
+     - Placed timing of the tile at SS, in which the demapper's worst path (``u_demap/current`` to
+       ``u_demap/m1_metric_i``) kept +133.0 ps (tile run 6), and sign-off's setup check on the routed tile at every
+       corner, +42.7 ps at SS in tile run 11 and +38.7 ps in tile run 12. The records of the routed tiles do not list
+       the demapper's own paths.
    * - R8
      - A 68 um tile of about 1,800 flops and 20,000 gates needs about 2,870 um² at synthesis and 3,280 to 3,770 um²
        after scan, clock tree and repair, which is 71% to 82% of 68 x 68 um against the 58% target.
      - serious
      - The tile starts at 78 x 78 um and is sized from the first scan netlist. The top starts at 366 x 240 um.
-     - The first synthesis (tile run 1: 27,797 cells and 3,006 flops, above the review's estimate) and the floorplan
-       check on the placed tile (tile run 8). The routed tile of run 10 is 58.2% of its 80.46 um core (``make checks``).
+     - The first synthesis (tile run 1: 27,797 cells and 3,006 flops, above the review's estimate), the outline set
+       from the scan netlist (tile run 8) and then from the routed area (tile run 10), and the utilization script on
+       the routed 80.46 um tile: 58.2% in tile run 11 (``make checks`` in top run 12) and 58.3% in tile run 12
+       (sign-off). Sign-off's goals check holds both outlines (Outline goals, in the run records).
    * - R9
      - The sequencer, configuration and ring registers of the top were ungated, which leaves 80% to 84% of the top's
        flops behind gates against 92%.
      - minor
      - Configuration registers are gated by write enable and the sequencer's operation registers by issue. Each level
        is held to 92%.
-     - The gated-flop script at each level (``make checks``): 99.9% in the tile and 97.6% in the top.
+     - The gated-flop script at each level (``make checks`` in top run 12): 99.9% in the tile and 97.5% at the top.
    * - R10
      - A tile's own drop is about 0.2%, while the top, fed from bumps 50 um apart, drops about 2 to 2.5%. The
        plan's split of the 3% did not follow these figures.
      - minor
      - 0.5% goes to the tile and 2.5% to the top, with feed points on the M9 straps under each bump pad.
-     - Sign-off's ``ir`` check at both levels. The tile passes it (tile run 10); the top's is in top run 6.
+     - Sign-off's ``ir`` check at both levels: 0.15% on VDD and 0.23% on VSS against 0.5% in the tile (tile run 11),
+       and 1.13% and 1.27% against 2.5% at the top, fed at the modeled bump pads (top_r12).
    * - R11
      - A skid of two entries covers one register each way. A stage added in the band puts one more request in flight,
        and the third request overwrites an entry.
      - minor
      - The skid depth is the number of cycles from the arbiter's decision to the tile's hold, plus one (three entries).
-     - The Murphi pipeline model (``make model``), which holds with three entries and fails with two, and
-       ``test=conflicts`` with all lanes on one bank.
+     - The Murphi pipeline model (``make model``), which holds with three entries and fails with two (Model checking
+       document), and ``test=conflicts`` with all lanes on one bank.
    * - R12
      - Lanes 0 and 4 of a ``DEMAP`` step meet on one bank. Lane 4's data arrives a cycle after the others', while the
        LLR collector and the scoreboard expect whole steps.
@@ -114,7 +120,7 @@ netlists from random starts (gatesim, tile run 10). Covers that need runs not ye
      - minor
      - The demapper gives exact max-log LLRs by region, as defined by the reference model.
      - The reference model's self-test at every region boundary of every order (``python3 model/vbp_model.py
-       --self-test``, run by ``make ci``).
+       --self-test``, run by ``make ci``), which reports no failure in the bench checks record.
    * - R14
      - A ``SAMPLE`` stream has no way into the banks, because the bank mux has inputs for the eight lanes only.
      - minor
@@ -168,8 +174,8 @@ netlists from random starts (gatesim, tile run 10). Covers that need runs not ye
        counter and the ring node, so both edges of each reset are synchronous. The ports' reset latencies are given
        under Resets in the Interface.
      - ``test=reset_assert`` (in the entry ``test=resets,reset_assert,ring_reset_write,test_reset``), port latencies
-       with ``rst_n`` falling 300 ps before an edge in mid-traffic, and
-       ``make reset-sim``.
+       with ``rst_n`` falling 300 ps before an edge in mid-traffic, and ``make reset-sim``, in which no control output
+       is unknown after reset (top run 12).
    * - R22
      - A ring write is crossing when ``rst_n`` pulses low for less than a cycle. A node that only drops writes it sees
        crossing during a long reset could let this write land after the reset.
