@@ -351,26 +351,29 @@ Floorplan
 Tile outline
 ~~~~~~~~~~~~
 
-The tile starts at 78 x 78 um. Its final size is set from the area of the first scan netlist, with the growth through
-clock tree and repair, so that it ends at 58% utilization (see Sizes and budgets). All 208 signal pins, for the
-crossbar, the control and the clock, are on one edge, on M5, with the clock pin at the middle of the edge. The tile
-routes on M1 to M6.
+The tile was planned to start at 78 x 78 um, with its final size set from the area of the first scan netlist and the
+growth through clock tree and repair, so that it ends at 58% utilization. It is 80.46 um square from tile run 10 on
+(see Sizes and budgets). All 208 signal pins, for the crossbar, the control and the clock, are on one edge, on M5, with
+the clock pin near the middle of the edge. The tile routes on M1 to M6.
 
 Top outline
 ~~~~~~~~~~~
 
-The top starts at 366 x 240 um, about 1.53:1. The tiles sit in two rows of four against the north and south edges, with
-10 um channels between them (the limit is 12 um) and 12 um margins at the west and east edges. Lanes 0 to 3 form the
-south row from west to east, placed R0 with their pin edges facing north. Lanes 4 to 7 form the north row from west to
-east, mirrored (MX) with their pin edges facing south. Every tile's pins therefore face the band between the rows.
+The top was planned at 366 x 240 um and is 375.84 x 245.16 um (1.53:1) with the 80.46 um tile, from top run 6 on. The
+tiles sit in two rows of four against the north and south edges, with 10 um channels between them (the limit is 12 um)
+and 12 um margins at the west and east edges. As placed in top run 12 the channels measure 9.97 to 10.02 um
+(``scripts/channels.py``). Lanes 0 to 3 form the south row from west to east, placed R0 with their pin edges facing
+north. Lanes 4 to 7 form the north row from west to east, mirrored (MX) with their pin edges facing south. Every tile's
+pins therefore face the band between the rows.
 
-The band is 84 um high. Its center line holds the 16 SRAMs (8.36 x 42 um each) in eight mirrored pairs. In each pair the
-west macro is mirrored (MY) and the east macro is placed R0, so that both pin edges face a shared channel of about 6 um,
-where the two banks' slices sit. Pair *p* holds banks 2\ *p* and 2\ *p* + 1, pairs 0 to 3 west of the middle and pairs 4
-to 7 east of it. The macros take 42 um of the band's height and leave a strip of 21 um on each side. The arbiter and the
-lane slots sit at the middle of the band. Each lane's return mux and return register sit in the strip between the bank
-row and that lane's tile. The sample writer and the ring node are at the west end of the band, and the sequencer and the
-LLR output at the east end, next to their pins. The top routes on M1 to M7.
+The band is 84.24 um high (84 um in the plan, rounded up to whole rows). Its center line holds the 16 SRAMs (8.36 x 42
+um each) in eight mirrored pairs. In each pair the west macro is mirrored (MY) and the east macro is placed R0, so that
+both pin edges face a shared channel of 12 um, where the two banks' slices sit. Pair *p* holds banks 2\ *p* and 2\ *p* +
+1, pairs 0 to 3 west of the middle and pairs 4 to 7 east of it. The macros take 42 um of the band's height and leave a
+strip of about 21 um on each side. The arbiter and the lane slots sit at the middle of the band. Each lane's return mux
+and return register sit in the strip between the bank row and that lane's tile. The sample writer and the ring node are
+at the west end of the band, and the sequencer and the LLR output at the east end, next to their pins. The top routes on
+M1 to M7.
 
 .. list-table::
    :header-rows: 1
@@ -380,12 +383,12 @@ LLR output at the east end, next to their pins. The top routes on M1 to M7.
      - Pins
      - Signal pins
    * - West
-     - ``rst_n``, sample input, configuration ring, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` of
-       chains 0 to 7
-     - 202
+     - ``rst_n``, sample input, configuration ring with ``ring_clk`` and ``ring_rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in`` and ``scan_out`` of chains 0 to 7
+     - 186
    * - East
      - LLR output, operation queue, ``scan_in`` and ``scan_out`` of chains 8 to 15
-     - 214
+     - 230
    * - North
      - ``clk``, in the channel between lanes 5 and 6
      - 1
@@ -393,9 +396,10 @@ LLR output at the east end, next to their pins. The top routes on M1 to M7.
      - None (tile row)
      - 0
 
-The west and east pins are on M4, within the band's 84 um of each edge. ``clk`` is on M5 at the middle of the north
-edge, which is the point of the edge nearest to all eight tile clock pins. Chains 0 to 7 start and end on the west edge
-and chains 8 to 15 on the east edge.
+The counts are those of the abstract of top run 12, whose pins are listed by edge and order under Pins in the
+Integration document. The west and east pins are on M4, within the band on each edge. ``clk`` is on M5 at the middle of
+the north edge, which is the point of the edge nearest to all eight tile clock pins. Chains 0 to 7 start and end on the
+west edge and chains 8 to 15 on the east edge.
 
 Power
 -----
