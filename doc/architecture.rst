@@ -48,9 +48,10 @@ defined in Address generation of the Interface. Element order is a field of each
 modes. Operations that combine vectors therefore pair element *n* of one with element *n* of the other, whatever modes
 loaded them.
 
-``RF_ENTRIES`` is 16 by default. It is set once, between 8 and 32, after trial synthesis. Each entry holds one complex
-value and sits behind a separate clock gate. One write port takes load returns at W and the other takes arithmetic
-results at E5. A load and a result can therefore land in the same cycle.
+``RF_ENTRIES`` was planned at 16, to be set once between 8 and 32 after trial synthesis. It is 8, the size that brings
+the tile nearest its planned 22,000 cells (tile run 6). Each entry holds one complex value and sits behind a separate
+clock gate. One write port takes load returns at W and the other takes arithmetic results at E5. A load and a result can
+therefore land in the same cycle.
 
 The multiply-accumulator takes one operand from memory and one from the register file, and can conjugate either.
 Products are 32 bits, the cross terms 33 bits and the accumulators 40 bits. The accumulate loop closes in one stage. In
@@ -282,26 +283,38 @@ each reset alone does at the ports is given under Resets in the Interface.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, ``scan_en`` opens all clock gates through
 their ``test_enable`` inputs, and ``test_mode`` takes both resets from the ports past their synchronizers. Scan is full.
-Every flop except the first stage of a synchronizer is on a chain, with a scan mux ahead of the few flops that keep an
-asynchronous reset. Chains are built per clock domain and stitched after placement.
+Every flop is on a chain except the first stage of each synchronizer and both stages of the two reset synchronizers,
+which clear asynchronously (9 flops of the top). Chains are built per clock domain and stitched by location after
+placement. The table gives the chains of tile run 11 and top run 12 (``reports/scan_chains.txt``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 66
+   :widths: 10 12 16 48 14
 
    * - Level
      - Chains
+     - Clock
      - Contents
+     - Flops a chain
    * - Tile
-     - 4
-     - The tile's flops, all on ``clk``, about 450 to a chain (estimate)
+     - 0 to 3
+     - ``clk``
+     - All the tile's flops, in vertical stripes
+     - 688 or 689
    * - Top
-     - 0 to 14
-     - The 32 tile chains, two or three to a chain, and the top's ``clk`` flops, the longest about 1,350 flops
-       (estimate)
+     - 0
+     - ``ring_clk``
+     - The ring node's flops
+     - 45
    * - Top
-     - 15
-     - The ring node's flops on ``ring_clk``
+     - 1 to 15
+     - ``clk``
+     - The 32 tile chains, three on chains 1 and 15 and two on each other chain, with the top's ``clk`` flops spread
+       over chains 2 to 14 and 31 lockup latches between the trees
+     - 1,912 to 2,065
+
+The ring node's chain is chain 0, whose ports lie on the west edge beside the node. Top run 6 first stitched it as
+chain 15, with its ports on the east edge 350 um away, and its scan input path missed setup by 168 ps.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -343,7 +356,9 @@ beside it and clocked from the same point of the tree, and the sequencer loads t
      - Issue
 
 Every level must have at least 92% of its flops behind a gate. The ungated flops are the synchronizers, the reset
-stages, the enable registers beside the gates, the arbiter's pending mask and the counters that change each cycle.
+stages, the enable registers beside the gates, and the flags, pointers and counters that can change in any cycle, such
+as the arbiter's pending mask and stall, the return valid flags and the FIFO pointers. In the synthesized netlists of
+tile run 11 and top run 12 they are 3 of the tile's 2,753 flops (99.9% gated) and 172 of the top's 7,015 (97.5% gated).
 
 Floorplan
 ---------
