@@ -438,19 +438,24 @@ SRAMs by a macro grid on M5 and M6. The SRAM supply pins are on M4.
      - 2.5%
 
 The drop at a tile's cells is the top's drop at the tile's pins plus the drop inside the tile, so the limit of 3% per
-rail is shared out between the levels. The drop inside the tile is small, about 0.2% (estimate), while the top's drop is
-set by the distance between feed points. The top is fed at points on its M9 straps under each modeled bump pad, on a
-pitch of about 50 um, and not along whole straps. Each SRAM is taken at 2.0 mW, 32 mW for the 16 (estimate, since the
-SRAM model carries no power figures).
+rail is shared out between the levels. The design review estimated the drop inside the tile at about 0.2%, while the
+top's drop is set by the distance between feed points. The top is fed at points on its M9 straps under each modeled bump
+pad, on a pitch of about 50 um, and not along whole straps. Sign-off measured 0.15% on VDD and 0.23% on VSS inside the
+tile (tile run 11), and 1.13% and 1.27% at the top (top_r12).
 
-Idle standard-cell power must be at most 15% of full load and two active lanes at most 40%. The estimates from the
-design review are about 5% and about 31%.
+The specification takes 2.0 mW for each SRAM. Sign-off adds this to the power that the SRAM's Liberty view gives, so the
+16 SRAMs draw 71.4 mW in the workload run of top_r12, and the drops above include them. SRAM power is an estimate,
+because the kit's SRAM is a placeholder whose Liberty view holds the typical corner only.
+
+Idle standard-cell power must be at most 15% of full load and two active lanes at most 40%. The design review estimated
+about 5% and about 31%. On the final netlists of top run 12 and tile run 11 the testbench's marked windows give 5.9% and
+32.3% (Bench checks, in the run records, and the Power summary).
 
 Clock tree
 ----------
 
 The insertion delay of at most 595 ps and the skew of at most 100 ps hold from the ``clk`` port to every flop and SRAM
-clock pin of both levels. They are shared out as below.
+clock pin of both levels. The plan shared them out as below.
 
 .. list-table::
    :header-rows: 1
@@ -475,21 +480,30 @@ clock pin of both levels. They are shared out as below.
      - 595 ps
      - 100 ps
 
-The tiles' clock pins are fed by a trunk of their own. A BUFx24 below the clock pin drives a BUFx24 in the middle of
-the band, which drives a BUFx24 for each half of the band, and each of those drives a BUFx16f for each pair of facing
-tiles, which drives the two clock pins. The trunk's nets in the band carry a rule of double spacing on M4 to M7:
-without a rule, global routing took the net that feeds both halves down to M2 and M3, and one half arrived up to 50 ps
-after the other. (Double width is no legal width on those layers.) The tree builder then builds the top's own tree, from the same root buffer to the top's flops and clock gates,
-with the tile and SRAM clock pins taken off. Buffers at the root of that tree delay the top's flops towards the tiles'
-mean arrival at their flops, which is the tile pins' arrival plus the middle of the insertion range in the tile's
-timing view, so that a path between tile and top sees the skew of one tree, and early leaves get buffers in front of
-their drivers (``flow/clock_balance.tcl``). Each SRAM clock pin is driven by a buffer of its own, hung on an
-ungated net of the top's tree and padded to the top flops' mean arrival; before global routing that buffer moves beside
-the SRAM's clock pin, so that the long wire from the tap is a clock net between buffers on M4 to M7 rather than the
-SRAM's own net among the signals. Its inputs' hold (50 ps at every corner) is mended by hold repair at its pins. The buffer is needed because the SRAM's clock pin loads 25 fF, as much as a leaf
-net's flops together: hung straight on leaf nets, four SRAMs slowed one net of the top's tree by 113 ps. The tree
-builder alone would balance the tiles' internal insertion by delaying every other sink, which put the top's flops near
-750 ps in a trial on the placed top.
+As built, the tile takes more of the insertion delay and the trunk less. The tile's flops lie on average about 304 ps
+after its clock pin (sign-off's clock latency, tile runs 11 and 12), and the trunk brought the tile pins to 220.2 to
+227.3 ps in top run 11 (late, SS, extracted). The tile's flops spread over 62 ps in tile run 11 and 33.7 ps in tile run
+12, against the tile's 50 ps share (see below). Through both levels, top run 12 with tile run 11 has its sinks between
+446.4 and 546.4 ps at SS, which meets the insertion limit and puts the skew at 100.0 ps, over the limit by less than
+0.05 ps.
+
+The tiles' clock pins are fed by a trunk of their own. A BUFx24 below the clock pin drives a BUFx24 in the middle of the
+band, which drives a BUFx24 for each half of the band, and each of those drives a BUFx16f for each pair of facing tiles,
+which drives the two clock pins. The trunk's nets in the band carry a rule of 0.048 um spacing on M4 to M7, twice the
+default on M4 and M5. Without a rule, global routing took the net that feeds both halves down to M2 and M3, and one half
+arrived up to 50 ps after the other. A width of 0.048 um is not a legal width on those layers, which left top run 10's
+detailed routing with violations on the trunk, so the rule sets spacing alone from top run 11 on. The tree builder then
+builds the top's own tree, from the same root buffer to the top's flops and clock gates, with the tile and SRAM clock
+pins taken off. Buffers at the root of that tree delay the top's flops towards the tiles' mean arrival at their flops,
+which is the tile pins' arrival plus the middle of the insertion range in the tile's timing view, so that a path between
+tile and top sees the skew of one tree, and early leaves get buffers in front of their drivers
+(``flow/clock_balance.tcl``). Each SRAM clock pin is driven by a buffer of its own, hung on an ungated net of the top's
+tree and padded to the top flops' mean arrival; before global routing that buffer moves beside the SRAM's clock pin, so
+that the long wire from the tap is a clock net between buffers on M4 to M7 rather than the SRAM's own net among the
+signals. Its inputs' hold (50 ps at every corner) is mended by hold repair at its pins. The buffer is needed because the
+SRAM's clock pin loads 25 fF, as much as a leaf net's flops together: hung straight on leaf nets, four SRAMs slowed one
+net of the top's tree by 113 ps. The tree builder alone would balance the tiles' internal insertion by delaying every
+other sink, which put the top's flops near 750 ps in a trial on the placed top.
 
 Placement estimates do not place the sinks closely enough for the 100 ps limit, so the clock is balanced again on
 global-route parasitics, which put top run 9's registers 33 ps (standard deviation 11 ps) and its tile pins 32 to 44 ps
@@ -562,14 +576,16 @@ comparisons find the regions in M1 instead. The reliability product spans M2 and
 its final addition merged into the rounding and saturation of M3, and M4 is the LLR output register.
 
 The top's longest paths are estimated to fit one stage. The arbiter loop takes about 940 ps, the request path from a far
-tile to its bank about 975 ps and the SRAM read through the return mux about 800 ps (design review estimates).
+tile to its bank about 975 ps and the SRAM read through the return mux about 800 ps (design review estimates). The
+routed top meets setup at SS with +15.6 ps in sign-off (top_r12).
 
 Latencies and depths
 ~~~~~~~~~~~~~~~~~~~~
 
-A gather takes six cycles from address issue to register-file write (A, X, B, R, T and W), against the limit of 8. The
-two spare cycles are kept for wire pipelining in the band. A stage added in the band adds one cycle to the gather, one
-entry to each skid and one cycle to the LLR credit loop.
+A gather takes six cycles from address issue to register-file write (A, X, B, R, T and W), against the limit of 8, and
+``make latency`` measures at most six over 761 conflict-free gather steps (Bench checks, in the run records). The two
+spare cycles are kept for wire pipelining in the band. A stage added in the band adds one cycle to the gather, one entry
+to each skid and one cycle to the LLR credit loop.
 
 The skid depth is the number of cycles from the arbiter's decision to the tile's hold, plus one. The stall is registered
 at the top and again at the tile's edge. The tile therefore holds two cycles after the decision, and the skid has three
@@ -589,7 +605,7 @@ Cells and area
 
    * - Level
      - Planned cells
-     - First estimate by unit
+     - Plan's estimate by unit
    * - ``vbp_tile``
      - 22,000
      - Multipliers and adders 9,000, register file 3,500, demapper 3,000, address generator 1,500, rounding 1,000,
@@ -600,9 +616,11 @@ Cells and area
        sequencer 1,500, sample input 1,200, ring and configuration 600
 
 The top's units add up to about 20,000 cells, above the planned 17,000, because the design review added the ninth input
-of each bank mux, the LLR FIFO and its credits, the step counters and the gated configuration registers. Cells are
-counted at the first synthesis, ``RF_ENTRIES`` is then set to come nearest 22,000 cells per tile, and the planned sizes
-are corrected from the counts.
+of each bank mux, the LLR FIFO and its credits, the step counters and the gated configuration registers. The first
+synthesis gave 27,797 cells for the tile with 16 register-file entries (tile run 1) and 39,868 for the top (top run 1).
+With ``RF_ENTRIES`` set to 8 the tile has 24,881 cells (tile run 6, and sign-off's count in tile runs 11 and 12). The
+top has 35,029 cells by sign-off's count in top_r12, about twice its plan. The run records of the first synthesis give
+the counts by unit.
 
 The tile's area follows design review R8. Counted without the smallest (xp) cells, about 1,800 flops and 20,000 gates
 come to about 2,870 um² at synthesis, an average of about 0.13 um² per cell. Scan, clock tree and repair bring this to
@@ -623,9 +641,11 @@ The top's outline follows from the tile:
 
 With the 80.46 um tile this gives 375.84 x 245.16 um (1.53:1), the height rounded up to whole rows (top run 6).
 
-The band is sized by the macros and their wiring rather than by cell area. The top's cells, about 2,600 um² at synthesis
-(estimate), take about a tenth of the band's 25,100 um² outside the macros. A change of the tile's side changes the
-outline by four times the change in width and twice in height.
+The band is sized by the macros and their wiring rather than by cell area. The plan estimated the top's cells at about
+2,600 um² at synthesis, about a tenth of the band's 25,100 um² outside the macros. The first synthesis gave 5,210 um²
+(top run 1), and in top_r12 the top's 44,801 placed cells take 6,824 um², about a quarter of the 26,000 um² that the
+built band leaves outside the SRAMs. A change of the tile's side changes the outline by four times the change in width
+and twice in height.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -669,4 +689,5 @@ Cell flavors
 ~~~~~~~~~~~~
 
 LVT is the main flavor. SLVT goes only on paths that need it and is held to at most 25% of the cells of each level,
-which is about 5,500 cells in a tile and about 4,250 at the top.
+which at the planned cell counts is about 5,500 cells in a tile and 4,250 at the top. After the threshold-voltage ECO,
+19 of the top's 44,801 standard cells are SLVT and none of the tile's (top run 12).
