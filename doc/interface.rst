@@ -562,14 +562,17 @@ A modulo-mode operation spends 12 extra cycles on its first step while the addre
 modulo *L*, and the sequencer issues no step in that time. ``DEMAP`` issues one step every *m*/2 cycles (2 for symbol
 output), and a ``DEMAP`` starts only after the lanes have sent every LLR of the previous one. With every lane in ``mask``
 the 20-beat LLR FIFO sustains one beat per cycle for QPSK. At the higher orders a step's beats leave only after its last
-pair, which lengthens the credit loop, and the output sustains about 0.95, 0.86 and 0.80 beats per cycle for 16-QAM, 64-QAM
-and 256-QAM (0.95 for symbol output), as measured on the RTL.
+pair, which lengthens the credit loop, and the output sustains less than one beat per cycle. Measurements on the RTL
+before its freeze gave about 0.95, 0.86 and 0.80 beats per cycle for 16-QAM, 64-QAM and 256-QAM (0.95 for symbol
+output). These figures have no run record and were not taken again on the frozen RTL.
 
 Test
 ----
 
 ``scan_en`` opens every clock gate and shifts the 16 chains from ``scan_in`` to ``scan_out``. ``test_mode`` takes ``rst_n``
-and ``ring_rst_n`` straight from their ports, past the synchronizers. Chains are built per clock domain after synthesis.
+and ``ring_rst_n`` straight from their ports, past the synchronizers. Chains are built per clock domain and stitched after
+placement. Chain 0 shifts on ``ring_clk`` and chains 1 to 15 on ``clk``. Their contents, lengths and inversion are listed
+under Test in the Integration document.
 
 Lane tile
 ---------
