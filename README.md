@@ -14,8 +14,8 @@ specification describes. `make signoff` takes both levels to GDS and runs the si
 The last full sign-off is that of top run 12 on tile run 11: the tile with SIGNOFF PASS (26 checks) and the top with
 SIGNOFF PASS (29 checks, run top_r12), in both modes (`func`, `shift`) at every corner, with DRC, LVS and static IR
 drop. Flat timing through both levels with sign-off's parasitics passes there (func setup +1.0 ps at SS, hold +4.7 ps
-at FF). One target is still missed: the flat clock skew through both levels is 100.0 ps at SS, over its 100 ps limit
-by less than 0.05 ps (`signoff/pending`).
+at FF). One target is still missed, so the design is not signed off: the clock skew through both levels is 100.0 ps at
+SS, over its 100 ps limit by less than 0.05 ps (`signoff/pending`).
 
 The clock trees have since been rebuilt at their cause, and a full run of both levels with them has not yet been signed
 off. Inside the tile, delay buffers whose whole subtree is late are taken out and early clock gates are padded
