@@ -680,10 +680,12 @@ path between pin and port register.
 The tile's ports are registered on both sides of the band, so their budget is the band's wire and buffer delay. The
 longest route runs from the sequencer's broadcast register and the LLR output at the band's east end to the pin groups
 of the west tiles, about 370 um along the band and 42 um from the center line to the tile edge, about 410 um. A chain of
-LVT buffers (BUFx12f every 60 to 100 um) costs 0.63 ps/um at SS with the 5% late derate, so the route takes about
-258 ps. With about 130 ps for the launching register into its first segment and 26 ps for the branches to eight tiles
-the budget is 414 ps, rounded up to 450 ps for every tile input and output (38% of the period). About 690 ps is then left
-for each path from a tile pin to its register. These budgets stand in the tile's sign-off configuration.
+LVT buffers (BUFx12f every 60 to 100 um) costs 0.63 ps/um at SS with the 5% late derate, so the route takes about 258
+ps. With about 130 ps for the launching register into its first segment and 26 ps for the branches to eight tiles the
+budget is 414 ps, rounded up to 450 ps for every tile input and output (38% of the period). About 690 ps is then left
+for each path from a tile pin to its register. The wire and buffer delays above are the plan's estimates. The budgets
+stand in the tile's sign-off configuration, and the routed tile meets them there (tile run 11). The paths across the
+band pass in flat timing through both levels (top run 12).
 
 Cell flavors
 ~~~~~~~~~~~~
