@@ -629,10 +629,11 @@ about 3,525 um², is 58%. The final side is the square root of the expected fina
 expected final area is the first scan netlist's area grown by about 10 to 25% (estimate) for the clock tree and repair,
 rounded up to whole rows and sites.
 
-The first scan netlist with ``RF_ENTRIES`` 8 holds 3,335 um² of cells. With 12% growth a core of 6,440 um² ends at
-58%, so the tile was first 82.62 um square (tile run 8). The routed tile of run 9 held 3,558 um² of cells, only 7% above
-the scan netlist, and ended at 55%. The outline was therefore set again from the routed area: a core of 6,131 um² holds
-it at 58%, so the tile is 80.46 um square (a core of 290 rows of 78.30 um inside a 1.08 um margin, tile run 10).
+The first scan netlist with ``RF_ENTRIES`` 8 holds 3,335 um² of cells. With 12% growth a core of 6,440 um² ends at 58%,
+so the tile was first 82.62 um square (tile run 8). The routed tile of run 9 held 3,558 um² of cells, only 7% above the
+scan netlist, and ended at 55%. The outline was therefore set again from the routed area: a core of 6,131 um² holds it
+at 58%, so the tile is 80.46 um square (a core of 290 rows of 78.30 um inside a 1.08 um margin, tile run 10). The routed
+tile fills 58.2% of that core in tile run 11 and 58.3% in tile run 12.
 
 The top's outline follows from the tile:
 
