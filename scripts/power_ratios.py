@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -20,14 +21,16 @@ parser.add_argument("--sdc", default=str(root / "constraints" / "vbp_top.func.sd
 parser.add_argument("--bench-root", default=str(root), help="folder holding tb/vbp_tb.sv and tests/cases")
 parser.add_argument("--run", action="append", required=True, metavar="NAME",
                     help="bench run, measured between the POWER MARK lines that the testbench prints")
-parser.add_argument("--work", required=True)
+parser.add_argument("--work", required=True, help="netlists, cell models, simulator and activity of every corner")
+parser.add_argument("--reports", help="windowed activity, timer log and reports of this corner, by default in --work")
+parser.add_argument("--simulate-only", action="store_true", help="stop once the activity of every run is checked")
 parser.add_argument("--estimate", action="store_true", help="allow a top without parasitics; every figure is marked")
 parser.add_argument("--scope", default="power_harness/tb/dut", help="instance of the design in the activity file")
 parser.add_argument("--stop-clock", type=int, default=0, metavar="CYCLES",
                     help="hold clk low from the start mark for this many periods")
 parser.add_argument("--label", default="", help="suffix of the activity and report files of this invocation")
 parser.add_argument("--reuse", action="store_true",
-                    help="take the unlabelled activity of each run where it is newer than the simulator")
+                    help="take the unlabelled activity of each run where it is current")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--min-annotated", type=float, default=95.0)
 parser.add_argument("--period-ns", type=float, default=1.176)
@@ -36,6 +39,8 @@ arguments = parser.parse_args()
 
 work = Path(arguments.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
+reports = Path(arguments.reports).resolve() if arguments.reports else work
+reports.mkdir(parents=True, exist_ok=True)
 tiles = ["u_tile%d" % index for index in range(8)]
 limits = {"idle": 15.0, "two_lane": 40.0}
 failures = []
@@ -44,10 +49,13 @@ mark = " ESTIMATE" if arguments.estimate else ""
 
 
 def write(path, text):
-    # unchanged files keep their time, so that the simulator is built again only for a new input
+    # Unchanged files keep their time, so that the simulator is built again only for a new input. A new file is
+    # written under another name and moved in place, because the measurements of two corners may share the folder.
     path = Path(path)
     if not path.exists() or path.read_text() != text:
-        path.write_text(text)
+        temporary = path.with_name("%s.%d" % (path.name, os.getpid()))
+        temporary.write_text(text)
+        os.replace(temporary, path)
 
 
 def stop(message):
@@ -94,18 +102,25 @@ if not arguments.top_spef and not arguments.estimate:
 corners = set(re.findall(r"_(SS|TT|FF)_", " ".join(Path(lib).name for lib in arguments.libs)))
 if len(corners) != 1:
     stop("the libraries are of corners %s, not one" % (" ".join(sorted(corners)) or "none"))
-conditions = {}
-with open(arguments.libs[0]) as library:
-    for line in library:
-        found = re.match(r"\s*nom_(voltage|temperature)\s*:\s*([-0-9.]+)\s*;", line)
-        if found:
-            conditions[found.group(1)] = float(found.group(2))
-        if len(conditions) == 2:
-            break
-if len(conditions) != 2:
-    stop("%s gives no nominal voltage and temperature" % arguments.libs[0])
-print("power: corner %s, %g V, %g C, clk period %.0f ps" % (corners.pop(), conditions["voltage"],
-                                                           conditions["temperature"], arguments.period_ns * 1000))
+points = {}
+for lib in arguments.libs:
+    conditions = {}
+    with open(lib) as library:
+        for line in library:
+            found = re.match(r"\s*nom_(voltage|temperature)\s*:\s*([-0-9.]+)\s*;", line)
+            if found:
+                conditions[found.group(1)] = float(found.group(2))
+            if len(conditions) == 2:
+                break
+    if len(conditions) != 2:
+        stop("%s gives no nominal voltage and temperature" % lib)
+    points.setdefault((conditions["voltage"], conditions["temperature"]), []).append(Path(lib).name)
+if len(points) != 1:
+    stop("the libraries are at %s, not one operating point" % ", ".join("%g V and %g C (%s)" % (voltage, temperature,
+         names[0]) for (voltage, temperature), names in sorted(points.items())))
+voltage, temperature = points.popitem()[0]
+print("power: corner %s, %g V, %g C, clk period %.0f ps" % (corners.pop(), voltage, temperature,
+                                                           arguments.period_ns * 1000))
 head = subprocess.run(["git", "-C", str(root), "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
 changed = subprocess.run(["git", "-C", str(root), "status", "--porcelain", "--untracked-files=no"],
                          capture_output=True, text=True)
@@ -144,7 +159,8 @@ def rename_netlist(source, target):
 
 def rename_spef(source, target, names):
     renamed = 0
-    with open(source) as reader, open(str(target) + ".new", "w") as writer:
+    temporary = "%s.%d.new" % (target, os.getpid())
+    with open(source) as reader, open(temporary, "w") as writer:
         in_map = False
         for line in reader:
             if line.startswith("*NAME_MAP"):
@@ -159,8 +175,8 @@ def rename_spef(source, target, names):
                         line = found.group(1) + names[name] + "\n"
                         renamed += 1
             writer.write(line)
-    write(target, Path(str(target) + ".new").read_text())
-    os.remove(str(target) + ".new")
+    write(target, Path(temporary).read_text())
+    os.remove(temporary)
     return renamed
 
 
@@ -192,7 +208,9 @@ models.mkdir(exist_ok=True)
 reads = "; ".join("read_liberty -ignore_miss_func -ignore_miss_data_latch %s" % lib for lib in arguments.libs)
 raw = models / "cells_raw.v"
 if not raw.exists() or any(os.path.getmtime(lib) > raw.stat().st_mtime for lib in arguments.libs):
-    subprocess.run(["yosys", "-q", "-p", "%s; write_verilog -noattr %s" % (reads, raw)], check=True)
+    temporary = models / ("cells_raw.%d.v" % os.getpid())
+    subprocess.run(["yosys", "-q", "-p", "%s; write_verilog -noattr %s" % (reads, temporary)], check=True)
+    os.replace(temporary, raw)
 cells = []
 for module in re.split(r"(?=^module )", raw.read_text(), flags=re.M):
     header = re.match(r"module (\w+)\((.*?)\);", module, re.S)
@@ -379,31 +397,43 @@ def window_activity(source, target, start_ps, window_ps):
     return toggles, sum(enabled) / len(enabled)
 
 
+def fault(text):
+    window = re.search(r"^POWER WINDOW \S+ from [0-9.]+ ns to [0-9.]+ ns, cycles \d+ to \d+, bench errors (\d+)", text,
+                       re.M)
+    errors = re.findall(r"^(?:BENCH (?:ERROR|FAIL)|Command exited with non-zero status).*", text, re.M)
+    if errors or not window or int(window.group(1)) != 0:
+        return errors[0] if errors else "no window without bench errors"
+    return None
+
+
 results = {}
 ready = []
+cases = list((bench_root / "tests" / "cases").glob("*.txt"))
 for name in windows:
     stem = name + arguments.label
     simulated = name if arguments.reuse else stem
     saif = work / ("%s.raw.saif" % simulated)
     log = work / ("%s.sim.log" % simulated)
+
+    # Every flop starts at one, as in the sign-off's all-ones start. A start at zero sets llr_tvalid through the
+    # flops' inverted outputs before the reset has acted, and the testbench judges that beat.
+    plusargs = ["+verilator+rand+reset+1", "+test=%s" % name, "+power_saif=%s" % saif,
+                "+period_ns=%s" % arguments.period_ns]
+    if arguments.stop_clock:
+        plusargs.append("+power_stopped=%d" % arguments.stop_clock)
+
+    # Activity is current where the same simulator ran the same command after the last change of a test case.
     earlier = log.read_text(errors="replace") if arguments.reuse and log.exists() else ""
-    same = re.search(r"^POWER WINDOW ", earlier, re.M)
-    if not (same and saif.exists() and saif.stat().st_mtime > simulator.stat().st_mtime):
+    current = (earlier.startswith(" ".join(str(part) for part in [simulator] + plusargs) + "\n")
+               and not fault(earlier) and saif.exists()
+               and all(saif.stat().st_mtime > source.stat().st_mtime for source in [simulator] + cases))
+    if not current:
         if saif.exists():
             saif.unlink()
-        # Every flop starts at one, as in the sign-off's all-ones start. A start at zero sets llr_tvalid through the
-        # flops' inverted outputs before the reset has acted, and the testbench judges that beat.
-        plusargs = ["+verilator+rand+reset+1", "+test=%s" % name, "+power_saif=%s" % saif,
-                    "+period_ns=%s" % arguments.period_ns]
-        if arguments.stop_clock:
-            plusargs.append("+power_stopped=%d" % arguments.stop_clock)
         code, text = measured("%s simulation" % name, [simulator] + plusargs, log, cwd=bench_root)
-        window = re.search(r"^POWER WINDOW \S+ from ([0-9.]+) ns to ([0-9.]+) ns, cycles \d+ to \d+, bench errors (\d+)",
-                           text, re.M)
-        errors = re.findall(r"^BENCH (?:ERROR|FAIL).*", text, re.M)
-        if code != 0 or not window or errors or int(window.group(3)) != 0:
-            failures.append("%s: simulation did not reach the end of its window cleanly (%s)"
-                            % (name, errors[0] if errors else "see %s" % log))
+        if code != 0 or fault(text):
+            failures.append("%s: simulation did not reach the end of its window cleanly (%s, see %s)"
+                            % (name, fault(text) or "exit status %d" % code, log))
             continue
         if not saif.exists():
             failures.append("%s: no activity file" % name)
@@ -416,7 +446,9 @@ for name in windows:
     window_ps = round((float(window.group(2)) - float(window.group(1))) * 1000)
     first = int(window.group(3))
     cycles = round(window_ps / (arguments.period_ns * 1000))
-    toggles, enabled = window_activity(saif, work / ("%s.saif" % stem), start_ps, window_ps)
+    toggles, enabled = window_activity(saif, reports / ("%s.saif" % stem), start_ps, window_ps)
+    digest = hashlib.sha1(saif.read_bytes()).hexdigest()[:16]
+    print("power: %s activity file %s, sha1 %s, %s" % (name, saif.name, digest, "reused" if current else "simulated"))
     print("power: %s marks %s, window cycles %d to %d (%.1f to %.1f us), %s operations and %s LLR beats taken, clk "
           "toggled %d times" % (name, ", ".join("%s at %s" % mark for mark in marks), first, first + cycles,
                                 start_ps / 1e6, (start_ps + window_ps) / 1e6, window.group(5), window.group(6), toggles))
@@ -432,9 +464,17 @@ for name in windows:
         failures.append("%s: clk toggled %d times in a window of %d cycles" % (name, toggles, cycles))
         continue
     results[name] = {"name": name, "first": first, "cycles": cycles, "sram_duty": enabled}
-    ready += [name, work / ("%s.saif" % stem), work / ("%s.power.txt" % stem)]
+    ready += [name, reports / ("%s.saif" % stem), reports / ("%s.power.txt" % stem)]
 
-# power at the typical corner, in one session for all runs
+if arguments.simulate_only:
+    for label, seconds, memory in timings:
+        print("power: time %-20s %7.0f s %6.1f GB" % (label, seconds, memory))
+    for failure in failures:
+        print("power: %s" % failure)
+    print("power: activity %s" % ("FAIL" if failures else "PASS"))
+    sys.exit(1 if failures else 0)
+
+# power at the corner of the libraries, in one session for all runs
 if ready:
     for index in range(2, len(ready), 3):
         if ready[index].exists():
@@ -448,10 +488,10 @@ if ready:
                        RUNS=" ".join(str(item) for item in ready))
     command = ["sta", "-no_init", "-no_splash", "-threads", arguments.threads, "-exit",
                root / "scripts" / "power_report.tcl"]
-    code, text = measured("power analysis", command, work / ("power%s.sta.log" % arguments.label),
+    code, text = measured("power analysis", command, reports / ("power%s.sta.log" % arguments.label),
                           environment=environment)
     if code != 0:
-        failures.append("power analysis failed (see %s)" % (work / ("power%s.sta.log" % arguments.label)))
+        failures.append("power analysis failed (see %s)" % (reports / ("power%s.sta.log" % arguments.label)))
 for name, saif, report in zip(ready[0::3], ready[1::3], ready[2::3]):
     if not report.exists():
         results.pop(name)
