@@ -292,6 +292,14 @@ else:
 if reference:
     verdicts.append("At %s, given for reference, they take %.1f%% and %.1f%%."
                     % (reference["corner"]["name"], reference["ratios"]["idle"], reference["ratios"]["two_lane"]))
+    leakage = [sum(each["groups"]["idle"][key]["leakage"] for key in ("top", "tiles")) for each in measured]
+    dynamic = [sum(each["groups"]["workload"][key][kind] for key in ("top", "tiles") for kind in kinds[:2])
+               for each in measured]
+    verdicts.append("Leakage is %.2f mW of the idle load's %.2f mW at %s against %.2f mW of %.2f mW at %s, and the "
+                    "workload's internal and switching power is %.2f mW at %s against %.2f mW at %s."
+                    % (leakage[0], groups["idle"]["cells"], judged_name, leakage[1],
+                       reference["groups"]["idle"]["cells"], reference["corner"]["name"], dynamic[0], judged_name,
+                       dynamic[1], reference["corner"]["name"]))
 sram_count = groups["workload"]["sram_count"]
 per_bank = share(["%.2f" % (sum(each["groups"][run]["srams"].values()) / sram_count) for each in measured
                   for run in runs])
