@@ -364,9 +364,9 @@ run that uses more of its share leaves the chip less.
 
 In sign-off's workload run (top_r12, TT) the block draws 124.9 mW. Of this, 9.2 mW is in the top's own cells, 44.3 mW
 in the eight tiles at tile run 11's 5.54 mW each, and 71.4 mW in the SRAMs, each taken at its Liberty view's power plus
-the specification's 2.0 mW. The IR-drop analysis uses the same figures. ``make power-ratios`` writes the standard-cell
-power of the workload, idle and two-lane loads to ``build/power/power_summary.rst``, with the SRAM figures marked as
-estimates. ``make handoff`` does not copy that summary into the views.
+the specification's 2.0 mW. The IR-drop analysis uses the same figures. The power summary gives the standard-cell
+power of the workload, idle and two-lane loads at SS and TT, with the SRAM figures marked as estimates.
+``make handoff`` does not copy that summary into the views.
 
 Test
 ----

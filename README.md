@@ -44,7 +44,7 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 | SLVT share | at most 25% | 0% (tile), 0.0% (top: 19 of 44,801 standard cells, after the ECO) (`scripts/slvt_share.py` on the final databases) | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
 | Flops behind clock gates | at least 92% | 99.9% (tile), 97.5% (top) in the synthesized netlists (`scripts/gated_flops.py`) | runs/tile-r11, runs/top-r12 | d439dd4 |
 | Static IR drop | 0.5% tile, 2.5% top | tile: passes sign-off's `ir` check; top: 1.13% on VDD and 1.27% on VSS, fed at the modeled bumps (sign-off's `ir` check) | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
-| Idle and two-lane power | 15% and 40% of full load | idle 5.9% and two lanes 32.3% of the workload's standard-cell power, in windows between the testbench's `POWER MARK` lines, on the final netlists of top run 12 and tile run 11 with their parasitics (`scripts/power_ratios.py`; SRAM power, an estimate, is left out) | runs/bench-checks | 1081d5e |
+| Idle and two-lane power | 15% and 40% of full load | idle 13.1% and two lanes 37.5% of the workload's standard-cell power (48.53 mW), and at TT for reference 5.9% and 32.3% (of 56.09 mW), in windows between the testbench's `POWER MARK` lines, on the final netlists of top run 12 and tile run 11 with their parasitics (`make power-ratios`, the power summary; SRAM power, an estimate, is left out) | runs/power-ss | c47099a |
 | Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops, shift passes on the routed tile; top: 16 chains of 45 to 2,065 flops with 31 lockup latches, shift passes through all 16 on the final netlist and fails on a copy with two SI connections swapped | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, tile run 11 and its rebuild; 27 checks on tile run 12 with the rebuilt tree); top: SIGNOFF PASS (29 checks, run top_r12, with tile run 11) | runs/tile-r11, runs/tile-r12, runs/top-r12 | 59f42c2, 44c5140, ded8525 |
 
@@ -88,14 +88,14 @@ around the testbench in Verilator (`make latency`).
 rebuilds both levels from a clean checkout to GDS and runs `signoff run` at each level, then the project's own scripts:
 the scan shift through every chain at both levels (`scan-shift`, `top-scan-shift`), flat timing at SS and FF in both
 modes (`flat-timing`), insertion delay and skew from the `clk` port to every flop and SRAM clock pin (`clock-tree`), the
-power ratios of the idle, two_lane and workload runs on the final netlists (`power-ratios`), the checks of gated flops,
+power ratios of the idle, two_lane and workload runs on the final netlists at SS (`power-ratios`, with `POWER_CORNER=TT` for the typical corner), the checks of gated flops,
 SLVT share, channels and tile utilization (`checks`), the reset simulation and the latencies (`latency`). It takes
 several hours. The project's scripts are shown to fail on a bad input by `make check-faults` and `make timing-faults`
 (both run on the final inputs of tile run 11 and top run 8), `make power-faults` (on top run 12's final netlists) and `make pin-table-faults` (on top run 12's abstract with `rst_n`
 moved off the edge).
 
 Other targets: the stages of each level (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
-`tile-views`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`), `make pictures`, `make handoff` (the views for chip integration in build/handoff, each read back by its tool), `make pin-table` (the table of the top's pins in the integration notes, written from the top's abstract), `make power-doc` (doc/power.rst from the reports of `power-ratios`, with `POWER_FINAL` naming the folder of the final netlists and parasitics, `POWER_RUN` their run and `POWER_COMMIT` their commit; `make power-doc-faults` shows its generator failing on a cut-off log, a missing report section and groups that miss the totals), `make cases`
+`tile-views`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`), `make pictures`, `make handoff` (the views for chip integration in build/handoff, each read back by its tool), `make pin-table` (the table of the top's pins in the integration notes, written from the top's abstract), `make power-doc` (doc/power.rst from the reports of `power-ratios` at SS and at TT for reference, both on one simulation of each run, with `POWER_FINAL` naming the folder of the final netlists and parasitics, `POWER_RUN` their run and `POWER_COMMIT` their commit; `make power-doc-faults` shows its generator failing on a cut-off log, a missing report section, groups that miss the totals, a TT log that read other activity and a judged log at TT), `make cases`
 
 (regenerates the vectors) and `make model` (the Murphi models, outside CI). Each stage saves its database, and stages
 rerun when the content of their inputs changes. The top's routed database goes through a threshold-voltage ECO
