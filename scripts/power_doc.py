@@ -369,8 +369,8 @@ page += [
         "The SRAM figures are estimates, because the kit's SRAM is a placeholder with no layout and a Liberty "
         "view of flat energies, characterized at the typical corner only, which %s read. That view yields %s mW a "
         "bank at the simulated activity. It charges the clock pin on every edge, whether or not the bank is enabled, "
-        "so the figure hardly follows the load. The static IR-drop analysis takes %.1f mW a bank instead, as %s does, "
-        "which is %.1f mW for the %d banks. Scaled by the share of each window in which the banks are enabled, that "
+        "so the figure hardly follows the load. Sign-off's static IR-drop analysis adds %.1f mW a bank to that view's "
+        "power, as %s gives, which is %.1f mW for the %d banks. Scaled by the share of each window in which the banks are enabled, that "
         "figure gives %s.%s"
         % ("both corners" if reference else "the measurement", per_bank, arguments.sram_mw, specification,
            arguments.sram_mw * sram_count, sram_count, scaled,
