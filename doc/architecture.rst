@@ -520,6 +520,15 @@ a late register of the top, since in run 13's balancing session one register at 
 every leaf followed. Global route places the means but not the extremes: run 9's registers read 33 ps later there than
 extracted on average, and up to 88 ps for single registers.
 
+Three kinds of sink set the extremes of the top's tree. The lockup latches of the scan chains open on the falling edge,
+which reached run 12's latches about 35 ps after the rising edge (517 to 542 ps against 446 to 500 ps for the top's
+flops, extracted at SS), so a latch is measured on that edge, and where it comes more than half a buffer after the
+middle it moves up the tree onto a buffer of its own beside it, hung one or two buffers higher (never across a clock
+gate). Leaves that the placed tree padded on placement estimates can come late on global-route parasitics (run 13's
+return-bank leaves of the arbiter came 58 ps after the registers' median), so a leaf pad or delay buffer whose whole
+subtree is late by more than half its delay is taken out again before the early leaves are padded. The root is moved
+only while the latest register stays under the window's ceiling.
+
 Inside the tile the tree builder balances the shallow branches against the gated ones with chains of delay buffers,
 by its own estimate. In tile run 11 (sign-off parasitics, SS) the configuration gate's flops came 33 ps after the
 flops' mean, the root gate's own flops 20 ps after it and the first multiply stage 21 ps before it, 62 ps in all. The

@@ -3,8 +3,18 @@
 # subtree is late are taken out, leaf drivers whose registers are early get buffers in front, and registers with a
 # slow clock edge get a buffer of their own.
 
+# A lockup latch (DLL, open while the clock is low) is timed from its falling edge, which reached run 12's latches 35 ps
+# after the rising one, so its clock pin is measured on that edge, less the half period at which the edge leaves the
+# port.
 proc pin_arrival {term} {
-  return [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] arrival_max_rise]
+  set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  if {[string match "DLL*" [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+    set source [clock_source [$term getNet]]
+    if {$source ne ""} {
+      return [expr {[get_property $pin arrival_max_fall] - [get_property [get_clocks $source] period] / 2.0}]
+    }
+  }
+  return [get_property $pin arrival_max_rise]
 }
 
 proc pin_slew {term} {
@@ -389,12 +399,16 @@ proc shift_top_tree {log} {
     set times {}
     dict for {name terms} [leaf_groups] {
       if {[clock_source [[lindex $terms 0] getNet]] ne "clk"} continue
-      lappend times {*}[lmap term $terms { pin_arrival $term }]
+      foreach term $terms {
+        if {![string match "DLL*" [[[$term getInst] getMaster] getName]]} { lappend times [pin_arrival $term] }
+      }
     }
     set mean [mean_of $times]
+    set most [tcl::mathfunc::max {*}$times]
     if {$last ne ""} { set step [expr {max(5.0, $mean - $last)}] }
-    puts $log [format "pass %d: the top's registers at a mean of %.1f ps, the tiles' middle %.1f ps" $pass $mean $middle]
-    if {$pass == 5 || $middle - $mean < $step / 2.0} break
+    puts $log [format "pass %d: the top's registers at a mean of %.1f ps and up to %.1f ps, the tiles' middle %.1f ps" \
+      $pass $mean $most $middle]
+    if {$pass == 5 || $middle - $mean < $step / 2.0 || $most + $step > $middle + $::env(CLOCK_WINDOW) / 2.0} break
     set last $mean
     set name [next_free clock_root_pad_]
     global_route -start_incremental
@@ -474,6 +488,20 @@ proc report_sinks {log} {
   puts $log [format "top registers %.1f to %.1f ps, SRAM pins %.1f to %.1f ps, tile flops %.1f to %.1f ps: %.1f ps in all" \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$srams] \
     [tcl::mathfunc::max {*}$srams] $least $most [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+
+  # the extremes by leaf driver
+  set leaves {}
+  dict for {name terms} [leaf_groups] {
+    if {[clock_source [[lindex $terms 0] getNet]] ne "clk"} continue
+    set arrivals [lmap term $terms { pin_arrival $term }]
+    lappend leaves [list $name [llength $terms] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  foreach {label order index} {earliest -increasing 2 latest -decreasing 3} {
+    foreach leaf [lrange [lsort -real $order -index $index $leaves] 0 4] {
+      lassign $leaf name count first last
+      puts $log [format "  %s: %s, %d registers, %.1f to %.1f ps" $label $name $count $first $last]
+    }
+  }
 }
 
 # Each SRAM's clock buffer stood beside its tap on the top's tree, up to 98 um from the SRAM's clock pin, so that the
@@ -501,4 +529,150 @@ proc move_sram_drivers {log} {
     puts $log [format "%s moves beside %s's clock pin, from %.1f um away" [$driver getName] [$inst getName] \
       [expr {(abs($ox - $x) + abs($oy - $y)) / double($dbu)}]]
   }
+}
+
+# Lockup latches whose falling edge comes late move up the tree. Each cluster within 15 um gets a BUFx4 of its own
+# beside it, hung as many buffers above its present driver as the lateness is worth, so that it skips that many
+# stages. Only buffers are climbed, so no latch leaves its clock gate. In run 12 the latches' falling edges reached
+# 517 to 542 ps (extracted, SS), the top's flops 446 to 500 ps, so the latches alone set the top's spread.
+proc lead_latches {target log} {
+  set block [ord::get_db_block]
+  set step $::env(LEAF_STEP)
+  set late {}
+  dict for {name terms} [leaf_groups] {
+    if {[clock_source [[lindex $terms 0] getNet]] ne "clk"} continue
+    foreach term $terms {
+      if {![string match "DLL*" [[[$term getInst] getMaster] getName]]} continue
+      set count [expr {min(2, int(floor(([pin_arrival $term] - $target) / $step + 0.5)))}]
+      if {$count > 0} { dict lappend late $name [list $term $count] }
+    }
+  }
+  set moved 0
+  set buffers 0
+  dict for {name entries} $late {
+    while {[llength $entries]} {
+      lassign [term_location [lindex $entries 0 0]] x0 y0
+      set cluster {}
+      set rest {}
+      foreach entry $entries {
+        lassign [term_location [lindex $entry 0]] x y
+        if {abs($x - $x0) + abs($y - $y0) < 15 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+          lappend cluster $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set entries $rest
+      set count [tcl::mathfunc::min {*}[lmap entry $cluster { lindex $entry 1 }]]
+      set terms [lmap entry $cluster { lindex $entry 0 }]
+
+      # Climb count + 1 buffers from the latches' net, but not to a net so early that the latches would land before
+      # the window: the edge there, plus the latches' fall lag and a BUFx4, estimates their new arrival.
+      set net [[lindex $terms 0] getNet]
+      set term [lindex $terms 0]
+      set lag [expr {[pin_arrival $term] - [get_property [get_pins "[[$term getInst] getName]/CLK"] arrival_max_rise]}]
+      set climbed 0
+      while {$climbed <= $count} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match "BUF*" [[$driver getMaster] getName]]} break
+        set above [[$driver findITerm A] getNet]
+        if {[$above getFirstOutput] eq "NULL"} break
+        if {$climbed >= 1} {
+          set source [[$above getFirstOutput] getInst]
+          set output [$source findITerm [expr {[string match "ICG*" [[$source getMaster] getName]] ? "GCLK" : "Y"}]]
+          if {[pin_arrival $output] + $lag + 20.0 < $target - $::env(CLOCK_WINDOW) / 2.0} break
+        }
+        set net $above
+        incr climbed
+      }
+      if {$climbed < 2} {
+        puts $log [format "%d latches such as %s stay on %s: no buffer above it to climb" [llength $terms] \
+          [[[lindex $terms 0] getInst] getName] $name]
+        continue
+      }
+      set before [tcl::mathfunc::max {*}[lmap term $terms { pin_arrival $term }]]
+      set xs [lmap term $terms { lindex [term_location $term] 0 }]
+      set ys [lmap term $terms { lindex [term_location $term] 1 }]
+      $net setDoNotTouch 0
+      set output [trunk_buffer [next_free clock_latch_drive_] BUFx4_ASAP7_75t_L [mean_of $xs] [mean_of $ys] $net]
+      set old [[lindex $terms 0] getNet]
+      foreach term $terms {
+        $term disconnect
+        $term connect $output
+      }
+      if {![llength [input_loads $old]] && [$block findInst $name] ne "NULL"} {
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $old
+      }
+      puts $log [format "%d latches such as %s, up to %.1f ps, %d stages up from %s" [llength $terms] \
+        [[[lindex $terms 0] getInst] getName] $before [expr {$climbed - 1}] $name]
+      incr moved [llength $terms]
+      incr buffers
+    }
+  }
+  puts $log [format "%d latches moved up the tree on %d buffers, aimed at %.1f ps" $moved $buffers $target]
+}
+
+# Delay buffers of the tree builder and leaf pads of the placed tree whose whole subtree comes late on global-route
+# parasitics, against the median of the top's registers, are taken out, a buffer a path each round. In run 13 the
+# arbiter's return-bank leaves, padded on placement estimates, came 97 ps after the registers' mean.
+proc unpad_late {log} {
+  set block [ord::get_db_block]
+  set window [expr {$::env(CLOCK_WINDOW) / 2.0}]
+  set removed 0
+  foreach round {1 2} {
+    set times {}
+    dict for {name terms} [leaf_groups] {
+      if {[clock_source [[lindex $terms 0] getNet]] ne "clk"} continue
+      foreach term $terms {
+        if {![string match "DLL*" [[[$term getInst] getMaster] getName]]} { lappend times [pin_arrival $term] }
+      }
+    }
+    set target [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![regexp {(^|/)delaybuf_|^clock_leaf_pad_} [$inst getName]]} continue
+      if {[clock_source [[$inst findITerm A] getNet]] ne "clk"} continue
+      lappend candidates [list [pin_arrival [$inst findITerm A]] $inst]
+    }
+    set moved {}
+    set taken 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+      set inst [lindex $candidate 1]
+      set output [[$inst findITerm Y] getNet]
+      set sinks [sinks_below $output]
+      if {![llength $sinks]} continue
+      set overlap 0
+      foreach term $sinks {
+        if {[dict exists $moved $term]} { set overlap 1; break }
+      }
+      if {$overlap} continue
+      set times [lmap term $sinks { pin_arrival $term }]
+      set mean [mean_of $times]
+      set least [tcl::mathfunc::min {*}$times]
+      set gain [expr {[pin_arrival [$inst findITerm Y]] - [pin_arrival [$inst findITerm A]]}]
+      if {$mean - $target < $gain / 2.0 + 5.0 || $least - $gain < $target - $window} continue
+
+      foreach term $sinks { dict set moved $term 1 }
+      set name [$inst getName]
+      set input [[$inst findITerm A] getNet]
+      set loads [input_loads $output]
+      $input setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      foreach term $loads {
+        $term disconnect
+        $term connect $input
+      }
+      odb::dbNet_destroy $output
+      puts $log [format "round %d: %s taken out, %d sinks at a mean of %.1f ps, %.1f ps earliest, %.1f ps a stage" \
+        $round $name [llength $sinks] $mean $least $gain]
+      incr taken
+    }
+    incr removed $taken
+    if {!$taken} break
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+  puts $log [format "%d late delay buffers and pads taken out against the registers' median of %.1f ps" $removed $target]
 }

@@ -36,11 +36,22 @@ report_trunk $log
 
 # the top's tree as one, then its leaves, against the tiles' flops
 if {[info exists ::env(CLOCK_WINDOW)]} {
+  global_route -start_incremental
+  unpad_late $log
+  global_route -end_incremental
+  estimate_parasitics -global_routing
   shift_top_tree $log
   set pins [get_pins -of_objects [get_cells -filter "ref_name == vbp_tile"] -filter "name == clk"]
   set arrival [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+  lassign [tile_insertion] tile_min tile_max
   global_route -start_incremental
   balance_routed $arrival $log
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+
+  # then the lockup latches, against the same middle
+  global_route -start_incremental
+  lead_latches [expr {$arrival + ($tile_min + $tile_max) / 2.0}] $log
   global_route -end_incremental
   estimate_parasitics -global_routing
   report_trunk $log
