@@ -97,3 +97,9 @@ bench and vectors (commit 44c5140), ``signoff run signoff/vbp_tile.toml --record
 
 with the new figure ``bench_replay_issue_delay_max`` of 1, and wrote the tile's rows of runs/signoff.csv. A run without
 ``--record`` had failed only its record check, for that figure's missing row.
+
+The tile was built again from a clean clone at commit dfcdb1c in an empty build folder, as the first part of a clean
+``make signoff``, and its final database, netlist and SS view came out identical to run 12's, byte for byte (same MD5
+sums of ``final.odb``, ``final.v`` and ``vbp_tile_SS.lib``). At commit 4fa7025 the tile's clock tree and global route
+stages ran again, since ``flow/clock_balance.tcl`` is among their inputs, and gave the same global-route database, so
+detailed routing was not repeated.
