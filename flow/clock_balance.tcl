@@ -83,6 +83,45 @@ proc leaf_groups {} {
   return $groups
 }
 
+# Each candidate delay buffer whose whole subtree is late against the target by more than half its delay and the margin,
+# and whose earliest sink stays above the floor without it, is taken out, one a path
+proc take_out_late {candidates target margin floor round log} {
+  set moved {}
+  set removed 0
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set inst [lindex $candidate 1]
+    set output [[$inst findITerm Y] getNet]
+    set sinks [sinks_below $output]
+    if {![llength $sinks]} continue
+    set overlap 0
+    foreach term $sinks {
+      if {[dict exists $moved $term]} { set overlap 1; break }
+    }
+    if {$overlap} continue
+    set times [lmap term $sinks { pin_arrival $term }]
+    set mean [mean_of $times]
+    set least [tcl::mathfunc::min {*}$times]
+    set gain [expr {[pin_arrival [$inst findITerm Y]] - [pin_arrival [$inst findITerm A]]}]
+    if {$mean - $target < $gain / 2.0 + $margin || $least - $gain < $floor} continue
+
+    foreach term $sinks { dict set moved $term 1 }
+    set name [$inst getName]
+    set input [[$inst findITerm A] getNet]
+    set loads [input_loads $output]
+    $input setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    foreach term $loads {
+      $term disconnect
+      $term connect $input
+    }
+    odb::dbNet_destroy $output
+    puts $log [format "round %d: %s taken out, %d sinks at a mean of %.1f ps, %.1f ps earliest, %.1f ps a stage" \
+      $round $name [llength $sinks] $mean $least $gain]
+    incr removed
+  }
+  return $removed
+}
+
 proc balance_leaves {target log} {
   set block [ord::get_db_block]
 
@@ -95,38 +134,7 @@ proc balance_leaves {target log} {
       if {[clock_source [[$inst findITerm A] getNet]] ne "clk"} continue
       lappend candidates [list [pin_arrival [$inst findITerm A]] $inst]
     }
-    set moved {}
-    set removed 0
-    foreach candidate [lsort -real -index 0 $candidates] {
-      set inst [lindex $candidate 1]
-      set output [[$inst findITerm Y] getNet]
-      set sinks [sinks_below $output]
-      if {![llength $sinks]} continue
-      set overlap 0
-      foreach term $sinks {
-        if {[dict exists $moved $term]} { set overlap 1; break }
-      }
-      if {$overlap} continue
-      set times [lmap term $sinks { pin_arrival $term }]
-      set mean [mean_of $times]
-      set least [tcl::mathfunc::min {*}$times]
-      set gain [expr {[pin_arrival [$inst findITerm Y]] - [pin_arrival [$inst findITerm A]]}]
-      if {$mean - $target < $gain / 2.0 + 5.0 || $least - $gain < $target - 60.0} continue
-
-      foreach term $sinks { dict set moved $term 1 }
-      set name [$inst getName]
-      set input [[$inst findITerm A] getNet]
-      set loads [input_loads $output]
-      odb::dbInst_destroy $inst
-      foreach term $loads {
-        $term disconnect
-        $term connect $input
-      }
-      odb::dbNet_destroy $output
-      puts $log [format "round %d: %s taken out, %d sinks at a mean of %.1f ps, %.1f ps earliest, %.1f ps a stage" \
-        $round $name [llength $sinks] $mean $least $gain]
-      incr removed
-    }
+    set removed [take_out_late $candidates $target 5.0 [expr {$target - 60.0}] $round $log]
     if {!$removed} break
   }
 
@@ -635,39 +643,7 @@ proc unpad_late {log} {
       if {[clock_source [[$inst findITerm A] getNet]] ne "clk"} continue
       lappend candidates [list [pin_arrival [$inst findITerm A]] $inst]
     }
-    set moved {}
-    set taken 0
-    foreach candidate [lsort -real -index 0 $candidates] {
-      set inst [lindex $candidate 1]
-      set output [[$inst findITerm Y] getNet]
-      set sinks [sinks_below $output]
-      if {![llength $sinks]} continue
-      set overlap 0
-      foreach term $sinks {
-        if {[dict exists $moved $term]} { set overlap 1; break }
-      }
-      if {$overlap} continue
-      set times [lmap term $sinks { pin_arrival $term }]
-      set mean [mean_of $times]
-      set least [tcl::mathfunc::min {*}$times]
-      set gain [expr {[pin_arrival [$inst findITerm Y]] - [pin_arrival [$inst findITerm A]]}]
-      if {$mean - $target < $gain / 2.0 + 5.0 || $least - $gain < $target - $window} continue
-
-      foreach term $sinks { dict set moved $term 1 }
-      set name [$inst getName]
-      set input [[$inst findITerm A] getNet]
-      set loads [input_loads $output]
-      $input setDoNotTouch 0
-      odb::dbInst_destroy $inst
-      foreach term $loads {
-        $term disconnect
-        $term connect $input
-      }
-      odb::dbNet_destroy $output
-      puts $log [format "round %d: %s taken out, %d sinks at a mean of %.1f ps, %.1f ps earliest, %.1f ps a stage" \
-        $round $name [llength $sinks] $mean $least $gain]
-      incr taken
-    }
+    set taken [take_out_late $candidates $target 5.0 [expr {$target - $window}] $round $log]
     incr removed $taken
     if {!$taken} break
     global_route -end_incremental
