@@ -268,6 +268,16 @@ record says otherwise. Each run has a record in this folder.
      - 0
      - not reached
      - 
+   * - top-r14
+     - dfcdb1c (synthesis and placement), then 4fa7025 (clean run, on tile run 12's rebuild)
+     - vbp_top
+     - global route (see the record)
+     - +33.1 (placed)
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 63,248 (69%, placed)
 
 Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their
 netlists are not kept. Hold, overflow and DRC count come from the clock tree and routing stages. Tile run 9's DRC count

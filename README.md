@@ -20,9 +20,11 @@ SS, over its 100 ps limit by less than 0.05 ps (`signoff/pending`).
 The clock trees have since been rebuilt at their cause, and a full run of both levels with them has not yet been signed
 off. Inside the tile, delay buffers whose whole subtree is late are taken out and early clock gates are padded
 (`flow/clock_trim.tcl`): in tile run 12 the tile's flops spread over 33.7 ps at SS on sign-off's parasitics, against 62
-ps in tile run 11, and the tile signs off with SIGNOFF PASS (27 checks, runs/tile-r12). At the top, the whole tree is
-moved to the middle of the tiles' flop arrivals at its root, and each leaf is then aimed there
-(`flow/clock_balance.tcl`); run 13 reached the global route stage with it, whose repair had not finished (runs/top-r13).
+ps in tile run 11, and the tile signs off with SIGNOFF PASS (27 checks, runs/tile-r12). At the top, late delay buffers and leaf
+pads come out, the tree is moved to the middle of the tiles' flop arrivals at its root, each leaf is aimed there, and
+the lockup latches, which run 12 showed late on their falling edge, move up the tree (`flow/clock_balance.tcl`). Top
+run 14, the top of a clean `make signoff` whose tile came out identical to tile run 12, has reached the global route
+stage with it, where the trunk read 33 ps later than in the balancing session (runs/top-r14).
 The flow's parasitics now reach every net (`flow/names.tcl`), the clock ECO stage that never finished is gone, and the
 testbench fails on a read of data that its stimulus never wrote.
 
@@ -40,7 +42,7 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 | Tile utilization | 58% at the end | 58.2% routed at 80.46 um square (`scripts/utilization.py`) | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
 | Channels between tiles | at most 12 um | 10.02 um (`scripts/channels.py` on the routed top) | runs/top-r12 | ded8525 |
 | Gather latency | at most 8 cycles | 6 cycles over 761 conflict-free gather steps, and a replayed request issues 1 cycle after it lost arbitration (`FIGURE gather_latency_max`, `FIGURE replay_issue_delay_max`, `make latency` with `tb/vbp_latency_tb.sv`); both fail on a delayed RTL copy | runs/bench-checks | 44c5140 |
-| Insertion delay and skew | 595 ps and 100 ps through the hierarchy | 446.4 to 546.4 ps, skew 100.0 ps at SS, over the limit by less than 0.05 ps (`scripts/clock_tree.tcl` on both final netlists with sign-off's parasitics; run 11: 108.2 ps): insertion met, skew missed (signoff/pending). The rebuilt tile tree spreads the tile's flops over 33.7 ps against 62 ps (sign-off's own tile skew 31.7 ps against 63.3 ps); the top with the rebuilt trees has reached global routing only | runs/top-r12, runs/tile-r12, runs/top-r13 | ded8525, b384413, ce3cf30 |
+| Insertion delay and skew | 595 ps and 100 ps through the hierarchy | 446.4 to 546.4 ps, skew 100.0 ps at SS, over the limit by less than 0.05 ps (`scripts/clock_tree.tcl` on both final netlists with sign-off's parasitics; run 11: 108.2 ps): insertion met, skew missed (signoff/pending). The rebuilt tile tree spreads the tile's flops over 33.7 ps against 62 ps (sign-off's own tile skew 31.7 ps against 63.3 ps). In run 12 the top's 31 lockup latches, on their falling edge, set the top's spread (flops 446.4 to 503.4 ps, latches to 541.5 ps); the top's tree that moves them up has reached global routing only | runs/top-r12, runs/tile-r12, runs/top-r13, runs/top-r14 | ded8525, b384413, ce3cf30, 4fa7025 |
 | SLVT share | at most 25% | 0% (tile), 0.0% (top: 19 of 44,801 standard cells, after the ECO) (`scripts/slvt_share.py` on the final databases) | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
 | Flops behind clock gates | at least 92% | 99.9% (tile), 97.5% (top) in the synthesized netlists (`scripts/gated_flops.py`) | runs/tile-r11, runs/top-r12 | d439dd4 |
 | Static IR drop | 0.5% tile, 2.5% top | tile: passes sign-off's `ir` check; top: 1.13% on VDD and 1.27% on VSS, fed at the modeled bumps (sign-off's `ir` check) | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
