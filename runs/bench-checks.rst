@@ -48,8 +48,9 @@ run (11,414) and 2,897 to 14,898 of the idle run (15,490), so every run stays un
      - 15%
      - 40%
 
-The clock toggled 20,726, 19,960 and 24,002 times in the three windows. ``make power-faults`` was updated to the marks
-and has not been run since.
+The clock toggled 20,726, 19,960 and 24,002 times in the three windows. ``make power-faults`` was updated to the marks,
+and it passes on top run 12's final netlists at SS (runs/power-ss): activity read at a wrong scope annotates 0.0% of
+pins, and a window with the clock stopped toggles it 0 times.
 
 Fixed latencies
 ---------------
