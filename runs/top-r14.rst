@@ -111,6 +111,12 @@ within 30 to 50 ps only, less closely than the 100 ps limit needs, and the leave
 moves between two routes of the same placement. The stage was still in its design-rule repair, which legalizes the
 whole placement after each batch of buffers, when this record was written.
 
+The leaves disagree as much as the trunk. The arbiter's skid-lane leaves (``clkbuf_2_*__f_u_arbiter/g_skid[*].g_lane[5].lane_clk``)
+were the earliest registers on the stage's route (538.4 to 542.9 ps), yet a session at commit ff134b7 on the same
+tree, whose measurements repeat the clean run's up to the leaf padding, read them at 595.8 to 613.8 ps after its
+incremental routes and moved them a buffer up the tree as late (``lead_leaves``). The session's incremental routes
+are therefore no footing for single leaves either.
+
 For comparison, the same stage on run 13's tree at HEAD 6a0786b (the balancing session's database repeated run 13's
 byte for byte) finished after 2 hours 23 minutes without GRT-0229: global route 27.8 minutes, design-rule repair with
 12 legalizations of the whole placement, setup -19.0 ps at SS and hold +2.4 ps at FF on its estimates, and::
