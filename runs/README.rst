@@ -271,11 +271,11 @@ record says otherwise. Each run has a record in this folder.
    * - top-r14
      - dfcdb1c (synthesis and placement), then 4fa7025 (clean run, on tile run 12's rebuild)
      - vbp_top
-     - global route (see the record)
-     - +33.1 (placed)
+     - global route
+     - -86.3 (global route; +33.1 placed)
+     - -1.475
+     - +2.9 (FF, global route)
      - 0
-     - not reached
-     - not reached
      - not reached
      - 63,248 (69%, placed)
 

@@ -108,8 +108,18 @@ route, so the middle of the tiles' flops moved 33 ps later and nearly every leaf
 In run 12 the two routes agreed on the tile pins within 3 ps (276.4 and 279.1 ps), and both lay about 50 ps above the
 extracted arrivals (227.7 ps at u_tile5). So on this top, global-route parasitics place the trunk and the leaves to
 within 30 to 50 ps only, less closely than the 100 ps limit needs, and the leaves are balanced against a trunk that
-moves between two routes of the same placement. The stage was still in its design-rule repair, which legalizes the
-whole placement after each batch of buffers, when this record was written.
+moves between two routes of the same placement. The stage's design-rule repair legalized the whole placement 8 times, and the
+stage ended after 1 hour 25 minutes with::
+
+    top registers 550.6 to 632.7 ps, SRAM pins 552.7 to 608.4 ps, tile flops 554.4 to 625.9 ps: 82.1 ps in all
+    tile pins 294.5 to 318.1 ps (u_tile3, u_tile7 earliest, u_tile0, u_tile4 latest)
+    ss setup wns -86.3 ps tns -1475.4 ps, ff hold worst slack 2.9 ps
+
+Run 12's stage had read 99.7 ps in all and 100.0 ps came out extracted, so the spread is smaller than run 12's on the
+same footing, with the trunk's own 23.6 ps now its largest part. Setup is the cost: the worst paths run from the input
+``llr_tready`` to the enables of the LLR output's and the sequencer's clock gates (-86.3 to -74.1 ps). The port
+budget counts from the mean clock arrival of the port registers, which the root buffer and the leaf pads moved later,
+while the gates' own clock pins, above the pads, moved less. Run 12 had +1.0 ps on the same path in flat timing.
 
 The leaves disagree as much as the trunk. The arbiter's skid-lane leaves (``clkbuf_2_*__f_u_arbiter/g_skid[*].g_lane[5].lane_clk``)
 were the earliest registers on the stage's route (538.4 to 542.9 ps), yet a session at commit ff134b7 on the same
@@ -124,4 +134,5 @@ byte for byte) finished after 2 hours 23 minutes without GRT-0229: global route 
     top registers 566.2 to 653.0 ps, SRAM pins 556.0 to 605.9 ps, tile flops 543.2 to 612.9 ps: 109.9 ps in all
 
 Not done in this run: detailed routing, extraction, the flat clock script and sign-off, so no figure of this run
-replaces top run 12's.
+replaces top run 12's. The clean run's build folder keeps the top's global route stage, from which detailed routing
+starts.
