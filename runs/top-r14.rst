@@ -108,8 +108,8 @@ route, so the middle of the tiles' flops moved 33 ps later and nearly every leaf
 In run 12 the two routes agreed on the tile pins within 3 ps (276.4 and 279.1 ps), and both lay about 50 ps above the
 extracted arrivals (227.7 ps at u_tile5). So on this top, global-route parasitics place the trunk and the leaves to
 within 30 to 50 ps only, less closely than the 100 ps limit needs, and the leaves are balanced against a trunk that
-moves between two routes of the same placement. The stage's design-rule repair legalized the whole placement 8 times, and the
-stage ended after 1 hour 25 minutes with::
+moves between two routes of the same placement. The stage legalized the whole placement 9 times (run 12's stage: twice), and it
+ended after 1 hour 25 minutes with::
 
     top registers 550.6 to 632.7 ps, SRAM pins 552.7 to 608.4 ps, tile flops 554.4 to 625.9 ps: 82.1 ps in all
     tile pins 294.5 to 318.1 ps (u_tile3, u_tile7 earliest, u_tile0, u_tile4 latest)
