@@ -83,45 +83,6 @@ proc leaf_groups {} {
   return $groups
 }
 
-# Each candidate delay buffer whose whole subtree is late against the target by more than half its delay and the margin,
-# and whose earliest sink stays above the floor without it, is taken out, one a path
-proc take_out_late {candidates target margin floor round log} {
-  set moved {}
-  set removed 0
-  foreach candidate [lsort -real -index 0 $candidates] {
-    set inst [lindex $candidate 1]
-    set output [[$inst findITerm Y] getNet]
-    set sinks [sinks_below $output]
-    if {![llength $sinks]} continue
-    set overlap 0
-    foreach term $sinks {
-      if {[dict exists $moved $term]} { set overlap 1; break }
-    }
-    if {$overlap} continue
-    set times [lmap term $sinks { pin_arrival $term }]
-    set mean [mean_of $times]
-    set least [tcl::mathfunc::min {*}$times]
-    set gain [expr {[pin_arrival [$inst findITerm Y]] - [pin_arrival [$inst findITerm A]]}]
-    if {$mean - $target < $gain / 2.0 + $margin || $least - $gain < $floor} continue
-
-    foreach term $sinks { dict set moved $term 1 }
-    set name [$inst getName]
-    set input [[$inst findITerm A] getNet]
-    set loads [input_loads $output]
-    $input setDoNotTouch 0
-    odb::dbInst_destroy $inst
-    foreach term $loads {
-      $term disconnect
-      $term connect $input
-    }
-    odb::dbNet_destroy $output
-    puts $log [format "round %d: %s taken out, %d sinks at a mean of %.1f ps, %.1f ps earliest, %.1f ps a stage" \
-      $round $name [llength $sinks] $mean $least $gain]
-    incr removed
-  }
-  return $removed
-}
-
 proc balance_leaves {target log} {
   set block [ord::get_db_block]
 
@@ -134,7 +95,38 @@ proc balance_leaves {target log} {
       if {[clock_source [[$inst findITerm A] getNet]] ne "clk"} continue
       lappend candidates [list [pin_arrival [$inst findITerm A]] $inst]
     }
-    set removed [take_out_late $candidates $target 5.0 [expr {$target - 60.0}] $round $log]
+    set moved {}
+    set removed 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+      set inst [lindex $candidate 1]
+      set output [[$inst findITerm Y] getNet]
+      set sinks [sinks_below $output]
+      if {![llength $sinks]} continue
+      set overlap 0
+      foreach term $sinks {
+        if {[dict exists $moved $term]} { set overlap 1; break }
+      }
+      if {$overlap} continue
+      set times [lmap term $sinks { pin_arrival $term }]
+      set mean [mean_of $times]
+      set least [tcl::mathfunc::min {*}$times]
+      set gain [expr {[pin_arrival [$inst findITerm Y]] - [pin_arrival [$inst findITerm A]]}]
+      if {$mean - $target < $gain / 2.0 + 5.0 || $least - $gain < $target - 60.0} continue
+
+      foreach term $sinks { dict set moved $term 1 }
+      set name [$inst getName]
+      set input [[$inst findITerm A] getNet]
+      set loads [input_loads $output]
+      odb::dbInst_destroy $inst
+      foreach term $loads {
+        $term disconnect
+        $term connect $input
+      }
+      odb::dbNet_destroy $output
+      puts $log [format "round %d: %s taken out, %d sinks at a mean of %.1f ps, %.1f ps earliest, %.1f ps a stage" \
+        $round $name [llength $sinks] $mean $least $gain]
+      incr removed
+    }
     if {!$removed} break
   }
 
@@ -643,7 +635,39 @@ proc unpad_late {log} {
       if {[clock_source [[$inst findITerm A] getNet]] ne "clk"} continue
       lappend candidates [list [pin_arrival [$inst findITerm A]] $inst]
     }
-    set taken [take_out_late $candidates $target 5.0 [expr {$target - $window}] $round $log]
+    set moved {}
+    set taken 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+      set inst [lindex $candidate 1]
+      set output [[$inst findITerm Y] getNet]
+      set sinks [sinks_below $output]
+      if {![llength $sinks]} continue
+      set overlap 0
+      foreach term $sinks {
+        if {[dict exists $moved $term]} { set overlap 1; break }
+      }
+      if {$overlap} continue
+      set times [lmap term $sinks { pin_arrival $term }]
+      set mean [mean_of $times]
+      set least [tcl::mathfunc::min {*}$times]
+      set gain [expr {[pin_arrival [$inst findITerm Y]] - [pin_arrival [$inst findITerm A]]}]
+      if {$mean - $target < $gain / 2.0 + 5.0 || $least - $gain < $target - $window} continue
+
+      foreach term $sinks { dict set moved $term 1 }
+      set name [$inst getName]
+      set input [[$inst findITerm A] getNet]
+      set loads [input_loads $output]
+      $input setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      foreach term $loads {
+        $term disconnect
+        $term connect $input
+      }
+      odb::dbNet_destroy $output
+      puts $log [format "round %d: %s taken out, %d sinks at a mean of %.1f ps, %.1f ps earliest, %.1f ps a stage" \
+        $round $name [llength $sinks] $mean $least $gain]
+      incr taken
+    }
     incr removed $taken
     if {!$taken} break
     global_route -end_incremental
@@ -651,63 +675,4 @@ proc unpad_late {log} {
     global_route -start_incremental
   }
   puts $log [format "%d late delay buffers and pads taken out against the registers' median of %.1f ps" $removed $target]
-}
-
-# Leaves whose registers still come late after the padding, mostly the placed tree's own buffers for slow clock pins
-# (clock_sink_drive_*), have their driver's input moved up the tree, a buffer for each step of lateness, by the same
-# limits as the latches. In run 14's balancing session such drivers held the top's latest 40 registers, 43 to 70 ps
-# after the middle.
-proc lead_leaves {target log} {
-  set block [ord::get_db_block]
-  set step $::env(LEAF_STEP)
-  set moved 0
-  dict for {name terms} [leaf_groups] {
-    if {[clock_source [[lindex $terms 0] getNet]] ne "clk"} continue
-    set flops [lmap term $terms { if {[string match "DLL*" [[[$term getInst] getMaster] getName]]} continue else { set term } }]
-    if {![llength $flops]} continue
-    set times [lmap term $flops { pin_arrival $term }]
-    set mean [mean_of $times]
-    set count [expr {min(2, int(floor(($mean - $target) / $step + 0.5)))}]
-    if {$count < 1} continue
-    set driver [$block findInst $name]
-    if {![string match "BUF*" [[$driver getMaster] getName]]} continue
-    set input [$driver findITerm A]
-    set net [$input getNet]
-    set climbed 0
-    set gain 0.0
-    while {$climbed < $count} {
-      if {[$net getFirstOutput] eq "NULL"} break
-      set upper [[$net getFirstOutput] getInst]
-      if {![string match "BUF*" [[$upper getMaster] getName]]} break
-      set above [[$upper findITerm A] getNet]
-      if {[$above getFirstOutput] eq "NULL"} break
-      set source [[$above getFirstOutput] getInst]
-      set output [$source findITerm [expr {[string match "ICG*" [[$source getMaster] getName]] ? "GCLK" : "Y"}]]
-      set stage [expr {[pin_arrival [$upper findITerm Y]] - [pin_arrival $output]}]
-      if {$mean - $gain - $stage < $target - $step / 2.0} break
-      if {[tcl::mathfunc::min {*}$times] - $gain - $stage < $target - $::env(CLOCK_WINDOW) / 2.0} break
-      set gain [expr {$gain + $stage}]
-      set net $above
-      incr climbed
-    }
-    if {!$climbed} continue
-    $driver setDoNotTouch 0
-    set old [$input getNet]
-    $old setDoNotTouch 0
-    $net setDoNotTouch 0
-    $input disconnect
-    $input connect $net
-    # a pad that fed only this driver is left without loads
-    while {![llength [input_loads $old]] && [$old getFirstOutput] ne "NULL"} {
-      set pad [[$old getFirstOutput] getInst]
-      if {![string match "BUF*" [[$pad getMaster] getName]]} break
-      set upper [[$pad findITerm A] getNet]
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $old
-      set old $upper
-    }
-    puts $log [format "%s: %d registers at a mean of %.1f ps, %d stages up" $name [llength $flops] $mean $climbed]
-    incr moved
-  }
-  puts $log [format "%d late leaves moved up the tree, aimed at %.1f ps" $moved $target]
 }

@@ -152,7 +152,32 @@ proc balance_block {reports} {
       if {![string match "*delaybuf_*" [$inst getName]]} continue
       lappend candidates [list [pin_arrival [$inst findITerm A]] $inst]
     }
-    set removed [take_out_late $candidates $target 2.0 -1e9 $round $log]
+    set moved {}
+    set removed 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+      set inst [lindex $candidate 1]
+      set output [[$inst findITerm Y] getNet]
+      set sinks [sinks_below $output]
+      if {![llength $sinks]} continue
+      if {[llength [lmap term $sinks { if {[dict exists $moved $term]} { set term } else continue }]]} continue
+      set mean [mean_of [lmap term $sinks { pin_arrival $term }]]
+      set gain [expr {[pin_arrival [$inst findITerm Y]] - [pin_arrival [$inst findITerm A]]}]
+      if {$mean - $target < $gain / 2.0 + 2.0} continue
+
+      foreach term $sinks { dict set moved $term 1 }
+      set name [$inst getName]
+      set input [[$inst findITerm A] getNet]
+      set loads [input_loads $output]
+      odb::dbInst_destroy $inst
+      foreach term $loads {
+        $term disconnect
+        $term connect $input
+      }
+      odb::dbNet_destroy $output
+      puts $log [format "round %d: %s taken out, %d flops at a mean of %.1f ps, %.1f ps a stage" \
+        $round $name [llength $sinks] $mean $gain]
+      incr removed
+    }
     estimate_parasitics -placement
     if {!$removed} break
   }

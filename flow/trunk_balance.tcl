@@ -49,9 +49,8 @@ if {[info exists ::env(CLOCK_WINDOW)]} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 
-  # then the late leaves and the lockup latches, against the same middle
+  # then the lockup latches, against the same middle
   global_route -start_incremental
-  lead_leaves [expr {$arrival + ($tile_min + $tile_max) / 2.0}] $log
   lead_latches [expr {$arrival + ($tile_min + $tile_max) / 2.0}] $log
   global_route -end_incremental
   estimate_parasitics -global_routing
