@@ -17,9 +17,7 @@ foreach corner {ss ff} {
   }
 }
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 set reports $::env(BUILD)/reports
 set start [clock seconds]
@@ -33,6 +31,10 @@ write_spef $::env(BUILD)/5_3_vt_eco.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(BUILD)/5_3_vt_eco.spef
 }
+# The constraints follow the parasitics, as in sign-off's timing: each port budget counts from the register whose clock
+# arrives nearest the mean when the constraints are read, and before extraction that choice rests on unwired arrivals.
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 
 proc slacks {} {
   return "[corner_slack ss max], [corner_slack ff min]"
