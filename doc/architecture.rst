@@ -440,16 +440,19 @@ SRAMs by a macro grid on M5 and M6. The SRAM supply pins are on M4.
 The drop at a tile's cells is the top's drop at the tile's pins plus the drop inside the tile, so the limit of 3% per
 rail is shared out between the levels. The design review estimated the drop inside the tile at about 0.2%, while the
 top's drop is set by the distance between feed points. The top is fed at points on its M9 straps under each modeled bump
-pad, on a pitch of about 50 um, and not along whole straps. Sign-off measured 0.15% on VDD and 0.23% on VSS inside the
-tile (tile run 11), and 1.13% and 1.27% at the top (top_r12).
+pad, on a pitch of about 50 um, and not along whole straps. Sign-off measured 0.23% inside the tile (tile runs 11 and
+12), and 1.13% on VDD and 1.27% on VSS at the top (top run 12, sign-off run top_r12).
 
 The specification takes 2.0 mW for each SRAM. Sign-off adds this to the power that the SRAM's Liberty view gives, so the
-16 SRAMs draw 71.4 mW in the workload run of top_r12, and the drops above include them. SRAM power is an estimate,
-because the kit's SRAM is a placeholder whose Liberty view holds the typical corner only.
+16 SRAMs draw 71.4 mW in the workload run of top run 12 (top_r12), and the drops above include them. SRAM power is an
+estimate, because the kit's SRAM is a placeholder whose Liberty view holds the typical corner only.
 
-Idle standard-cell power must be at most 15% of full load and two active lanes at most 40%. The design review estimated
-about 5% and about 31%. On the final netlists of top run 12 and tile run 11 the testbench's marked windows give 5.9% and
-32.3% (Bench checks, in the run records, and the Power summary).
+Idle standard-cell power must be at most 15% of full load and two active lanes at most 40%, both judged at SS. The
+design review estimated about 5% and about 31%. On the final netlists of top run 12 and tile run 11, in the testbench's
+marked windows, idle takes 13.1% and two lanes 37.5% of the workload's 48.53 mW at SS (Power ratios at SS, in the run
+records, and the Power summary). The margins are small because the standard cells leak about ten times as much at
+100 C as at 25 C, and leakage, 4.00 mW of the idle load's 6.36 mW, does not follow the load. At TT, for reference, the
+same windows give 5.9% and 32.3% of 56.09 mW.
 
 Clock tree
 ----------
@@ -514,20 +517,24 @@ about 60 ps later than in the tree builder's estimate), and each leaf is then pa
 buffers as bring its mean nearest there, with no register more than 40 ps (late, SS) after the middle
 (``flow/trunk_balance.tcl``), and once more in the global route stage ahead of its repair. Top run 12 padded only the
 earliest register of each leaf above the tiles' latest flop less 80 ps, which left most of the top's registers at the
-low end of the tiles' range: its flat skew was 100.0 ps, with the top's flops 446.4 to 503.4 ps, its lockup latches up
-to 541.5 ps and the tiles' flops 474.1 to 546.4 ps (midway arrivals at SS, extracted). The trunk is no longer padded for
-a late register of the top, since in run 13's balancing session one register at 645 ps took the trunk a buffer later and
-every leaf followed. Global route places the means but not the extremes: run 9's registers read 33 ps later there than
-extracted on average, and up to 88 ps for single registers.
+low end of the tiles' range: its flat skew was 100.0 ps, with the top's flops at 446.4 to 503.4 ps, its lockup latches
+at 493.0 to 541.5 ps and the tiles' flops at 474.1 to 546.4 ps (top run 12 with tile run 11, midway arrivals at SS on
+the parasitics of sign-off run top_r12). The trunk is no longer padded for a late register of the top, since in run 13's
+balancing session one register at 645 ps took the trunk a buffer later and every leaf followed. Global route places the
+means but not the extremes: run 9's registers read 33 ps later there than extracted on average, and up to 88 ps for
+single registers. The trunk moves between routes as well. In top run 14 the tile pins read 274.8 to 287.5 ps at the end
+of the balancing session and 294.5 to 318.1 ps on the global route stage's own route of the same placement, so the
+middle of the tiles' flops moved 33 ps and nearly every leaf was padded again. Whether the rebuilt trees meet the limit
+is therefore decided only on the extracted layout, which top run 14 has not reached.
 
 Three kinds of sink set the extremes of the top's tree. The lockup latches of the scan chains open on the falling edge,
-which reached run 12's latches about 35 ps after the rising edge (517 to 542 ps against 446 to 500 ps for the top's
-flops, extracted at SS), so a latch is measured on that edge, and where it comes more than half a buffer after the
-middle it moves up the tree onto a buffer of its own beside it, hung one or two buffers higher (never across a clock
-gate). Leaves that the placed tree padded on placement estimates can come late on global-route parasitics (run 13's
-return-bank leaves of the arbiter came 58 ps after the registers' median), so a leaf pad or delay buffer whose whole
-subtree is late by more than half its delay is taken out again before the early leaves are padded. The root is moved
-only while the latest register stays under the window's ceiling.
+which reached run 12's latches about 35 ps after the rising edge and made them the top's latest registers, so a latch is
+measured on that edge, and where it comes more than half a buffer after the middle it moves up the tree onto a buffer of
+its own beside it, hung one or two buffers higher (never across a clock gate). Leaves that the placed tree padded on
+placement estimates can come late on global-route parasitics (on a full global route of run 13's tree, the arbiter's
+return-bank registers read 650.6 to 652.6 ps against the top registers' median of 593.5 ps, top run 14), so a leaf pad
+or delay buffer whose whole subtree is late by more than half its delay is taken out again before the early leaves are
+padded. The root is moved only while the latest register stays under the window's ceiling.
 
 Inside the tile the tree builder balances the shallow branches against the gated ones with chains of delay buffers,
 by its own estimate. In tile run 11 (sign-off parasitics, SS) the configuration gate's flops came 33 ps after the
@@ -586,7 +593,7 @@ its final addition merged into the rounding and saturation of M3, and M4 is the 
 
 The top's longest paths are estimated to fit one stage. The arbiter loop takes about 940 ps, the request path from a far
 tile to its bank about 975 ps and the SRAM read through the return mux about 800 ps (design review estimates). The
-routed top meets setup at SS with +15.6 ps in sign-off (top_r12).
+routed top meets setup at SS with +15.6 ps in sign-off (top run 12, sign-off run top_r12).
 
 Latencies and depths
 ~~~~~~~~~~~~~~~~~~~~
@@ -628,8 +635,8 @@ The top's units add up to about 20,000 cells, above the planned 17,000, because 
 of each bank mux, the LLR FIFO and its credits, the step counters and the gated configuration registers. The first
 synthesis gave 27,797 cells for the tile with 16 register-file entries (tile run 1) and 39,868 for the top (top run 1).
 With ``RF_ENTRIES`` set to 8 the tile has 24,881 cells (tile run 6, and sign-off's count in tile runs 11 and 12). The
-top has 35,029 cells by sign-off's count in top_r12, about twice its plan. The run records of the first synthesis give
-the counts by unit.
+top has 35,029 cells by sign-off's count of its synthesized netlist in top run 12 (sign-off run top_r12), about twice
+its plan. The run records of the first synthesis give the counts by unit.
 
 The tile's area follows design review R8. Counted without the smallest (xp) cells, about 1,800 flops and 20,000 gates
 come to about 2,870 um² at synthesis, an average of about 0.13 um² per cell. Scan, clock tree and repair bring this to
@@ -653,9 +660,9 @@ With the 80.46 um tile this gives 375.84 x 245.16 um (1.53:1), the height rounde
 
 The band is sized by the macros and their wiring rather than by cell area. The plan estimated the top's cells at about
 2,600 um² at synthesis, about a tenth of the band's 25,100 um² outside the macros. The first synthesis gave 5,210 um²
-(top run 1), and in top_r12 the top's 44,801 placed cells take 6,824 um², about a quarter of the 26,000 um² that the
-built band leaves outside the SRAMs. A change of the tile's side changes the outline by four times the change in width
-and twice in height.
+(top run 1), and in top run 12 (top_r12) the top's 44,801 placed cells take 6,824 um², about a quarter of the 26,000 um²
+that the built band leaves outside the SRAMs. A change of the tile's side changes the outline by four times the change
+in width and twice in height.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -7,9 +7,9 @@ step by step, and the plan was then fixed. The Architecture document is the fixe
 and R9 to R17 minor. A second review of the plan gave R18 to R22.
 
 The last column names the test or run that covers each finding, and every cover has been run. Bench runs are named by
-their ``test`` plusarg. All twelve bench entries pass in sign-off's bench check of run top_r12 (commit ded8525) and of
-tile run 12 (commit 44c5140), with ``RF_ENTRIES`` 8. In top_r12 they also pass in gate-level simulation on the
-synthesized and the final netlists, from three random starts and from all ones.
+their ``test`` plusarg. All twelve bench entries pass in sign-off's bench check of top run 12 (sign-off run top_r12,
+commit ded8525) and of tile run 12 (commit 44c5140), with ``RF_ENTRIES`` 8, and sign-off's gate-level simulation passes
+in both runs.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ synthesized and the final netlists, from three random starts and from all ones.
      - The first synthesis (tile run 1: 27,797 cells and 3,006 flops, above the review's estimate), the outline set
        from the scan netlist (tile run 8) and then from the routed area (tile run 10), and the utilization script on
        the routed 80.46 um tile: 58.2% in tile run 11 (``make checks`` in top run 12) and 58.3% in tile run 12
-       (sign-off). Sign-off's goals check holds both outlines (Outline goals, in the run records).
+       (sign-off). Sign-off's goals check passes on both outlines (Outline goals, in the run records).
    * - R9
      - The sequencer, configuration and ring registers of the top were ungated, which leaves 80% to 84% of the top's
        flops behind gates against 92%.
@@ -99,8 +99,8 @@ synthesized and the final netlists, from three random starts and from all ones.
        plan's split of the 3% did not follow these figures.
      - minor
      - 0.5% goes to the tile and 2.5% to the top, with feed points on the M9 straps under each bump pad.
-     - Sign-off's ``ir`` check at both levels: 0.15% on VDD and 0.23% on VSS against 0.5% in the tile (tile run 11),
-       and 1.13% and 1.27% against 2.5% at the top, fed at the modeled bump pads (top_r12).
+     - Sign-off's ``ir`` check at both levels: 0.23% against 0.5% in the tile (tile runs 11 and 12), and 1.13% on VDD
+       and 1.27% on VSS against 2.5% at the top, fed at the modeled bump pads (top run 12, sign-off run top_r12).
    * - R11
      - A skid of two entries covers one register each way. A stage added in the band puts one more request in flight,
        and the third request overwrites an entry.
@@ -175,7 +175,7 @@ synthesized and the final netlists, from three random starts and from all ones.
        under Resets in the Interface.
      - ``test=reset_assert`` (in the entry ``test=resets,reset_assert,ring_reset_write,test_reset``), port latencies
        with ``rst_n`` falling 300 ps before an edge in mid-traffic, and ``make reset-sim``, in which no control output
-       is unknown after reset (top run 12).
+       is unknown after reset (134 core cycles judged in top run 12).
    * - R22
      - A ring write is crossing when ``rst_n`` pulses low for less than a cycle. A node that only drops writes it sees
        crossing during a long reset could let this write land after the reset.

@@ -10,8 +10,8 @@ the control processor to the east. The outline is 375.84 x 245.16 um, set from t
 in the Architecture document.
 
 The views and figures below are those of top run 12 with tile run 11, unless a figure names another run. Sign-off gave
-SIGNOFF PASS at both levels there (run top_r12 for the top). One target is not met in that run, the clock skew through
-both levels, which sits at its limit (see Clocks).
+SIGNOFF PASS at both levels there (sign-off run top_r12 for the top). One target is not met in that run, the clock skew
+through both levels, which is over its limit by less than 0.05 ps (see Clocks).
 
 Hand-off views
 --------------
@@ -82,7 +82,8 @@ of the tile's Liberty model, while the tile's views add the inside of the tiles.
      - ``vbp_top.gds``, once the SRAM's stream is merged
 
 Both timing uses read the SDC of the mode. Read with the top's netlist and SPEF, the SDC alone gives the flow's worst
-setup and hold within 1 ps (top run 12: setup 15.63 ps at SS against the flow's 16.33 ps, hold 4.69 ps at FF in both).
+setup and hold within 1 ps (top run 12: setup 15.63 ps at SS in sign-off run top_r12 against the flow's 16.3 ps, hold
+4.69 ps at FF in both).
 The top's Liberty model times the tiles through the tile's, so it leaves out paths inside a tile. In ``shift``, OpenSTA
 with the kit's libraries passes no clock edge through a clock gate whose enable is held high, so the registers behind
 those gates stay untimed unless the condition on the gate's clock arcs is removed, as the project's flat timing does.
@@ -171,9 +172,10 @@ rows together with their run.
 
 The insertion delay meets its limit with 48.6 ps to spare at SS. The skew of ``clk`` at SS sits at its limit of 100 ps
 in top run 12. Unrounded it exceeds the limit by less than 0.05 ps, so the script judges it failed, and the miss stands
-in ``signoff/pending``. The chip gets no skew margin from this run. The earliest sinks are the top's own flops (446.4 ps)
-and the latest are the flops of tile 5 (546.4 ps). Tile run 12 and top run 13 rebuild both trees to close this, and
-neither is in the views, since top run 13 did not reach detailed routing.
+in ``signoff/pending``. The chip gets no skew margin from this run. The earliest sinks are the top's own flops
+(446.4 ps) and the latest are the flops of tile 5 (546.4 ps). Tile run 12, with the rebuilt tile tree, signs off, and
+its flops spread over 33.7 ps at SS on sign-off's parasitics against 62 ps in tile run 11. Top run 14, the top built on
+it with the rebuilt top tree, has reached only the global route stage, so neither tree is in the views.
 
 Port budgets
 ------------
@@ -362,11 +364,11 @@ of bank 11 at the middle of the band, the tile's at a clock buffer), so it is an
 run 12 the chip therefore has at least 1.50% of each rail for its own drop (10.5 mV on VSS, 12.0 mV on VDD). A later
 run that uses more of its share leaves the chip less.
 
-In sign-off's workload run (top_r12, TT) the block draws 124.9 mW. Of this, 9.2 mW is in the top's own cells, 44.3 mW
-in the eight tiles at tile run 11's 5.54 mW each, and 71.4 mW in the SRAMs, each taken at its Liberty view's power plus
-the specification's 2.0 mW. The IR-drop analysis uses the same figures. The power summary gives the standard-cell
-power of the workload, idle and two-lane loads at SS and TT, with the SRAM figures marked as estimates.
-``make handoff`` does not copy that summary into the views.
+In sign-off's workload run (top run 12, sign-off run top_r12, TT) the block draws 124.9 mW. Of this, 9.2 mW is in the
+top's own cells, 44.3 mW in the eight tiles at tile run 11's 5.54 mW each, and 71.4 mW in the SRAMs, each taken at its
+Liberty view's power plus the specification's 2.0 mW. The IR-drop analysis uses the same figures. The power summary
+gives the standard-cell power of the workload, idle and two-lane loads at SS and TT, with the SRAM figures marked as
+estimates. ``make handoff`` does not copy that summary into the views.
 
 Test
 ----

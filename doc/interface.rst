@@ -555,16 +555,15 @@ Performance
 -----------
 
 A lane completes one step per cycle when no bank conflict or reservation stalls it, so ``MAC`` completes eight complex
-multiply-accumulates per cycle. A step whose lanes need *c* cycles on their busiest bank takes *c* cycles. A gather takes 6
-cycles from address issue to register write, within the limit of 8.
+multiply-accumulates per cycle. A step whose lanes need *c* cycles on their busiest bank takes *c* cycles. A conflict-free
+gather takes 6 cycles from address issue to register write, within the limit of 8.
 
 A modulo-mode operation spends 12 extra cycles on its first step while the address generator reduces its offset and step
 modulo *L*, and the sequencer issues no step in that time. ``DEMAP`` issues one step every *m*/2 cycles (2 for symbol
 output), and a ``DEMAP`` starts only after the lanes have sent every LLR of the previous one. With every lane in ``mask``
 the 20-beat LLR FIFO sustains one beat per cycle for QPSK. At the higher orders a step's beats leave only after its last
-pair, which lengthens the credit loop, and the output sustains less than one beat per cycle. Measurements on the RTL
-before its freeze gave about 0.95, 0.86 and 0.80 beats per cycle for 16-QAM, 64-QAM and 256-QAM (0.95 for symbol
-output). These figures have no run record and were not taken again on the frozen RTL.
+pair, which lengthens the credit loop, and the output sustains less than one beat per cycle. The rate at these orders
+has not been measured in a recorded run.
 
 Test
 ----
