@@ -278,6 +278,16 @@ record says otherwise. Each run has a record in this folder.
      - 0
      - not reached
      - 63,248 (69%, placed)
+   * - top-r15
+     - 8267b58 (clean run, both levels)
+     - vbp_top
+     - sign-off (SIGNOFF FAIL: slack, record)
+     - -4.9
+     - -0.009
+     - -1.9 (FF)
+     - 0
+     - 0
+     - 64,316 (70%, after the clock tree)
 
 Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their
 netlists are not kept. Hold, overflow and DRC count come from the clock tree and routing stages. Tile run 9's DRC count

@@ -17,8 +17,9 @@ drop. Flat timing through both levels with sign-off's parasitics passes there (f
 at FF). One target is still missed, so the design is not signed off: the clock skew through both levels is 100.0 ps at
 SS, over its 100 ps limit by less than 0.05 ps (`signoff/pending`).
 
-The clock trees have since been rebuilt at their cause, and a full run of both levels with them has not yet been signed
-off. Inside the tile, delay buffers whose whole subtree is late are taken out and early clock gates are padded
+The clock trees have since been rebuilt at their cause. The clean `make signoff` of top run 15 (commit 8267b58,
+runs/top-r15) meets the skew with 74.6 ps at SS and 67.8 ps at FF and gives the tile SIGNOFF PASS, but the top fails
+sign-off by setup -4.9 ps (llr_tready into clock-gate enables) and hold -1.9 ps, so that run is not signed off either. Inside the tile, delay buffers whose whole subtree is late are taken out and early clock gates are padded
 (`flow/clock_trim.tcl`): in tile run 12 the tile's flops spread over 33.7 ps at SS on sign-off's parasitics, against 62
 ps in tile run 11, and the tile signs off with SIGNOFF PASS (27 checks, runs/tile-r12). At the top, late delay buffers and leaf
 pads come out, the tree is moved to the middle of the tiles' flop arrivals at its root, each leaf is aimed there, and
@@ -42,7 +43,7 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 | Tile utilization | 58% at the end | 58.2% routed at 80.46 um square (`scripts/utilization.py`) | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
 | Channels between tiles | at most 12 um | 10.02 um (`scripts/channels.py` on the routed top) | runs/top-r12 | ded8525 |
 | Gather latency | at most 8 cycles | 6 cycles over 761 conflict-free gather steps, and a replayed request issues 1 cycle after it lost arbitration (`FIGURE gather_latency_max`, `FIGURE replay_issue_delay_max`, `make latency` with `tb/vbp_latency_tb.sv`); both fail on a delayed RTL copy | runs/bench-checks | 44c5140 |
-| Insertion delay and skew | 595 ps and 100 ps through the hierarchy | 446.4 to 546.4 ps, skew 100.0 ps at SS, over the limit by less than 0.05 ps (`scripts/clock_tree.tcl` on both final netlists with sign-off's parasitics; run 11: 108.2 ps): insertion met, skew missed (signoff/pending). The rebuilt tile tree spreads the tile's flops over 33.7 ps against 62 ps (sign-off's own tile skew 31.7 ps against 63.3 ps). In run 12 the top's 31 lockup latches, on their falling edge, set the top's spread (flops 446.4 to 503.4 ps, latches to 541.5 ps); the top's tree that moves them up has reached global routing only | runs/top-r12, runs/tile-r12, runs/top-r13, runs/top-r14 | ded8525, b384413, ce3cf30, 4fa7025 |
+| Insertion delay and skew | 595 ps and 100 ps through the hierarchy | 473.7 to 548.3 ps, skew 74.6 ps at SS; 283.8 to 351.6 ps, skew 67.8 ps at FF (`scripts/clock_tree.tcl` on both final netlists with sign-off's parasitics): met. The top's tree is balanced on the global route and the tile's tree rebuilt (33.7 ps). The leaf pads leave setup -4.9 ps and hold -1.9 ps in the top's sign-off (signoff/pending) | runs/top-r15 | 8267b58 |
 | SLVT share | at most 25% | 0% (tile), 0.0% (top: 19 of 44,801 standard cells, after the ECO) (`scripts/slvt_share.py` on the final databases) | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
 | Flops behind clock gates | at least 92% | 99.9% (tile), 97.5% (top) in the synthesized netlists (`scripts/gated_flops.py`) | runs/tile-r11, runs/top-r12 | d439dd4 |
 | Static IR drop | 0.5% tile, 2.5% top | tile: passes sign-off's `ir` check; top: 1.13% on VDD and 1.27% on VSS, fed at the modeled bumps (sign-off's `ir` check) | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
