@@ -45,7 +45,7 @@ top-place: $(BUILD)/vbp_top/3_place.odb
 top-cts: $(BUILD)/vbp_top/4_cts.odb
 top-grt: $(BUILD)/vbp_top/5_1_grt.odb
 top-route: $(BUILD)/vbp_top/5_route.odb
-top-eco: $(BUILD)/vbp_top/5_3_vt_eco.odb
+top-eco: $(BUILD)/vbp_top/5_4_timing_eco.odb
 top-final: $(BUILD)/vbp_top/final.gds
 
 # settings that each stage hands to its tools
@@ -105,8 +105,8 @@ $(BUILD)/%/5_route.sum: $(BUILD)/%/5_1_grt.odb FORCE
 	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*))
 	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_VIEWS) flow/kit.tcl flow/corners.tcl flow/route.tcl
 
-# the final stage starts from the threshold-voltage ECO where a level has one
-final_from = $(if $($(1)_VT_ECO),5_3_vt_eco,5_route)
+# the final stage starts from the timing ECO, or the threshold-voltage ECO, where a level has one
+final_from = $(if $($(1)_TIMING_ECO),5_4_timing_eco,$(if $($(1)_VT_ECO),5_3_vt_eco,5_route))
 vt_env = VT_START=5_route VT_ECO=1 SLVT_LEF=$(SLVT_LEF) SLVT_LIBS_SS='$(SLVT_LIBS_SS)' SLVT_LIBS_FF='$(SLVT_LIBS_FF)' RVT_LEF=$(RVT_LEF) \
   RVT_LIBS_SS='$(RVT_LIBS_SS)' RVT_LIBS_FF='$(RVT_LIBS_FF)' VT_PORT_SETUP_MARGIN=$($*_VT_PORT_SETUP_MARGIN) VT_CLOCK_SKEW=$($*_VT_CLOCK_SKEW)$(if $($*_VT_LISTED), VT_LISTED=$($*_VT_LISTED))
 # fill of the SLVT and RVT implants for the final stage after that ECO
@@ -118,8 +118,15 @@ $(BUILD)/%/5_3_vt_eco.sum: $(BUILD)/%/5_route.odb FORCE
 	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_SHIFT_SDC) $($*_VIEWS) $(SLVT_LEF) $(RVT_LEF) flow/kit.tcl flow/corners.tcl \
 	  flow/vt_eco.tcl flow/vt_swap.tcl flow/sram_clocks.tcl $($*_VT_LISTED)
 
+# the timing ECO starts from the threshold-voltage ECO's database and extraction
+eco_env = ECO_START=5_3_vt_eco ECO_SPEF=5_3_vt_eco.spef ECO_SETUP_MARGIN=$($*_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$($*_ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$($*_ECO_ROUTE_ITERATIONS)
+$(BUILD)/%/5_4_timing_eco.sum: $(BUILD)/%/5_3_vt_eco.odb FORCE
+	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(vt_env) $(eco_env))
+	@$(STAMP) $@ $@.settings $< $(BUILD)/$*/5_3_vt_eco.spef $($*_SDC) $($*_SHIFT_SDC) $($*_VIEWS) $(SLVT_LEF) $(RVT_LEF) \
+	  flow/kit.tcl flow/corners.tcl flow/timing_eco.tcl flow/names.tcl
+
 $(BUILD)/%/final.sum: $(BUILD)/%/$$(call final_from,$$*).odb FORCE
-	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) CELL_GDS=$(CELL_GDS)$(if $($*_VT_ECO), $(vt_env) $(vt_fill_env)))
+	$(file >$@.settings,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) CELL_GDS=$(CELL_GDS)$(if $($*_TIMING_ECO), FINAL_FROM=$(call final_from,$*))$(if $($*_VT_ECO), $(vt_env) $(vt_fill_env)))
 	@$(STAMP) $@ $@.settings $< $($*_SDC) $($*_VIEWS) $(CELL_GDS) $($*_STREAMS) flow/kit.tcl flow/corners.tcl flow/final.tcl \
 	  flow/clock_report.tcl flow/gds.py
 
@@ -185,10 +192,17 @@ $(BUILD)/%/5_3_vt_eco.odb: $(BUILD)/%/5_3_vt_eco.sum $(BOTH_CORNER_LIBS) $(VT_LI
 	@grep "^vt_swap:" $(@D)/logs/5_3_vt_swap.log
 	@cat $(@D)/reports/5_3_vt_eco.txt | head -20
 
+# resizing and buffers on the routed database, and an incremental route of the nets that changed
+$(BUILD)/%/5_4_timing_eco.odb: $(BUILD)/%/5_4_timing_eco.sum $(BOTH_CORNER_LIBS) $(VT_LIBS)
+	@echo "$*: timing eco"
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) $(vt_env) $(eco_env) ECO_LOG=$(@D)/logs/5_4_timing_eco.log openroad -no_init -no_splash -threads $(or $($*_ROUTE_THREADS),$(BACKEND_THREADS)) -exit flow/timing_eco.tcl,$(@D)/logs/5_4_timing_eco.log)
+	@$(call log_lines,$* timing eco,DRT-0199|RSZ-|Design area,$(@D)/logs/5_4_timing_eco.log)
+	@head -12 $(@D)/reports/5_4_timing_eco.txt
+
 # fill, netlist, parasitics and the stream
 $(BUILD)/%/final.odb: $(BUILD)/%/final.sum $(BOTH_CORNER_LIBS) $$(if $$($$*_VT_ECO),$$(VT_LIBS))
 	@echo "$*: fill and final"
-	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*)$(if $($*_VT_ECO), $(vt_env) $(vt_fill_env)) $(OPENROAD_BACKEND) flow/final.tcl,$(@D)/logs/6_final.log)
+	@$(call run,$(call level_env,$*) $(call corners_env,$*) $(call route_env,$*) FINAL_FROM=$(call final_from,$*)$(if $($*_VT_ECO), $(vt_env) $(vt_fill_env)) $(OPENROAD_BACKEND) flow/final.tcl,$(@D)/logs/6_final.log)
 	@$(call log_lines,$* final,DPL-0|Design area,$(@D)/logs/6_final.log)
 
 # final.tcl writes these after the database. They have rules of their own, since GNU make 4.4 remade a grouped pattern

@@ -1,15 +1,13 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/corners.tcl
-# the routed database, or the threshold-voltage ECO's where the level has one, with the SLVT and RVT views it swapped in
+# the routed database, or the last ECO's where the level has them, with the SLVT and RVT views that they swapped in
+read_db $::env(BUILD)/$::env(FINAL_FROM).odb
 if {[info exists ::env(VT_ECO)]} {
-  read_db $::env(BUILD)/5_3_vt_eco.odb
   foreach corner {ss ff} {
     foreach lib [concat $::env(SLVT_LIBS_[string toupper $corner]) $::env(RVT_LIBS_[string toupper $corner])] {
       read_liberty -corner $corner $lib
     }
   }
-} else {
-  read_db $::env(BUILD)/5_route.odb
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

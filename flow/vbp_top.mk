@@ -90,6 +90,14 @@ vbp_top_VT_ECO := 1
 vbp_top_VT_PORT_SETUP_MARGIN := 30
 # cells that sign-off's timing names for SLVT, one a line
 vbp_top_VT_LISTED := flow/vbp_top_vt_listed.txt
+# Timing ECO on the routed database after the swaps (flow/timing_eco.tcl): the resizer repairs paths within these
+# margins (ps, on the threshold-voltage ECO's extraction) and the nets that it changed are routed again. The setup margin
+# covers the flat timing's port budgets, which count from the mean of both levels' registers, 12.4 ps later on top run
+# 15's llr_tready path than sign-off's, and the 2.7 ps between the flow's timing of that path and sign-off's.
+vbp_top_TIMING_ECO := 1
+vbp_top_ECO_SETUP_MARGIN := 20
+vbp_top_ECO_HOLD_MARGIN := 6
+vbp_top_ECO_ROUTE_ITERATIONS := 6
 vbp_top_EMPTY_CELLS := fakeram7_256x32
 # the top's via cells are renamed in its stream, since the tile's stream has via cells of the same names
 vbp_top_OWN_VIAS := 1

@@ -104,4 +104,7 @@ Other targets: the stages of each level (`tile-place`, `tile-cts`, `tile-grt`, `
 rerun when the content of their inputs changes. The top's routed database goes through a threshold-voltage ECO
 (`flow/vt_eco.tcl`, stage `5_3_vt_eco`) before fill: on extracted parasitics, cells on paths that miss setup at SS and
 drivers of pins over their slew limit become SLVT, and cells on paths short of the hold margin at FF become RVT. The
-flavours share footprints and pins, so no wire changes.
+flavours share footprints and pins, so no wire changes. A timing ECO follows on the same extraction
+(`flow/timing_eco.tcl`, stage `5_4_timing_eco`): the resizer repairs setup within 20 ps and hold within 6 ps of their
+limits, the changed cells are legalized with every other cell locked, and the nets whose pins changed, with the other
+signal nets of their cells, are routed again, globally and in detail, for at most six iterations of the detailed router.
