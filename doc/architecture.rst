@@ -411,9 +411,9 @@ M1 to M7.
      - None (tile row)
      - 0
 
-The counts are those of the abstract of top run 12, whose pins are listed by edge and order under Pins in the
-Integration document. The west and east pins are on M4, within the band on each edge. ``clk`` is on M5 at the middle of
-the north edge, which is the point of the edge nearest to all eight tile clock pins. Chains 0 to 7 start and end on the
+The counts are those of the abstract of top run 16, byte for byte that of top run 12, whose pins are listed by edge
+and order under Pins in the Integration document. The west and east pins are on M4, within the band on each edge.
+``clk`` is on M5 at the middle of the north edge, which is the point of the edge nearest to all eight tile clock pins. Chains 0 to 7 start and end on the
 west edge and chains 8 to 15 on the east edge.
 
 Power
@@ -440,8 +440,8 @@ SRAMs by a macro grid on M5 and M6. The SRAM supply pins are on M4.
 The drop at a tile's cells is the top's drop at the tile's pins plus the drop inside the tile, so the limit of 3% per
 rail is shared out between the levels. The design review estimated the drop inside the tile at about 0.2%, while the
 top's drop is set by the distance between feed points. The top is fed at points on its M9 straps under each modeled bump
-pad, on a pitch of about 50 um, and not along whole straps. Sign-off measured 0.23% inside the tile (tile runs 11 and
-12), and 1.13% on VDD and 1.27% on VSS at the top (top run 12, sign-off run top_r12).
+pad, on a pitch of about 50 um, and not along whole straps. Sign-off measured 0.15% on VDD and 0.23% on VSS inside the
+tile (tile run 12, repeated in top run 16), and 1.25% on VDD and 1.29% on VSS at the top (top run 16).
 
 The specification takes 2.0 mW for each SRAM. Sign-off adds this to the power that the SRAM's Liberty view gives, so the
 16 SRAMs draw 71.4 mW in the workload run of top run 12 (top_r12), and the drops above include them. SRAM power is an
@@ -486,9 +486,10 @@ clock pin of both levels. The plan shared them out as below.
 As built, the tile takes more of the insertion delay and the trunk less. The tile's flops lie on average about 304 ps
 after its clock pin (sign-off's clock latency, tile runs 11 and 12), and the trunk brought the tile pins to 220.2 to
 227.3 ps in top run 11 (late, SS, extracted). The tile's flops spread over 62 ps in tile run 11 and 33.7 ps in tile run
-12, against the tile's 50 ps share (see below). Through both levels, top run 12 with tile run 11 has its sinks between
-446.4 and 546.4 ps at SS, which meets the insertion limit and puts the skew at 100.0 ps, over the limit by less than
-0.05 ps.
+12, against the tile's 50 ps share (see below). Through both levels, top run 16 has its sinks between 474.4 and
+549.0 ps at SS, a skew of 74.6 ps, and its skew is 67.3 ps at FF. Both limits are met. Top run 12 with tile run 11,
+before the trees were rebuilt, had its sinks between 446.4 and 546.4 ps at SS, a skew of 100.0 ps, over the limit by
+less than 0.05 ps.
 
 The tiles' clock pins are fed by a trunk of their own. A BUFx24 below the clock pin drives a BUFx24 in the middle of the
 band, which drives a BUFx24 for each half of the band, and each of those drives a BUFx16f for each pair of facing tiles,
@@ -525,7 +526,8 @@ means but not the extremes: run 9's registers read 33 ps later there than extrac
 single registers. The trunk moves between routes as well. In top run 14 the tile pins read 274.8 to 287.5 ps at the end
 of the balancing session and 294.5 to 318.1 ps on the global route stage's own route of the same placement, so the
 middle of the tiles' flops moved 33 ps and nearly every leaf was padded again. Whether the rebuilt trees meet the limit
-is therefore decided only on the extracted layout, which top run 14 has not reached.
+is therefore decided only on the extracted layout, where the sinks spread over 74.6 ps at SS in top run 15 and in
+top run 16.
 
 Three kinds of sink set the extremes of the top's tree. The lockup latches of the scan chains open on the falling edge,
 which reached run 12's latches about 35 ps after the rising edge and made them the top's latest registers, so a latch is
@@ -593,7 +595,7 @@ its final addition merged into the rounding and saturation of M3, and M4 is the 
 
 The top's longest paths are estimated to fit one stage. The arbiter loop takes about 940 ps, the request path from a far
 tile to its bank about 975 ps and the SRAM read through the return mux about 800 ps (design review estimates). The
-routed top meets setup at SS with +15.6 ps in sign-off (top run 12, sign-off run top_r12).
+routed top meets setup at SS with +32.0 ps in sign-off and +28.7 ps in flat timing through both levels (top run 16).
 
 Latencies and depths
 ~~~~~~~~~~~~~~~~~~~~
@@ -634,9 +636,9 @@ Cells and area
 The top's units add up to about 20,000 cells, above the planned 17,000, because the design review added the ninth input
 of each bank mux, the LLR FIFO and its credits, the step counters and the gated configuration registers. The first
 synthesis gave 27,797 cells for the tile with 16 register-file entries (tile run 1) and 39,868 for the top (top run 1).
-With ``RF_ENTRIES`` set to 8 the tile has 24,881 cells (tile run 6, and sign-off's count in tile runs 11 and 12). The
-top has 35,029 cells by sign-off's count of its synthesized netlist in top run 12 (sign-off run top_r12), about twice
-its plan. The run records of the first synthesis give the counts by unit.
+With ``RF_ENTRIES`` set to 8 the tile has 24,881 cells (tile run 6, and sign-off's count in tile runs 11 and 12 and in
+top run 16). The top has 35,029 cells by sign-off's count of its synthesized netlist, about twice its plan, the same in
+top run 12 (top_r12) and top run 16. The run records of the first synthesis give the counts by unit.
 
 The tile's area follows design review R8. Counted without the smallest (xp) cells, about 1,800 flops and 20,000 gates
 come to about 2,870 um² at synthesis, an average of about 0.13 um² per cell. Scan, clock tree and repair bring this to
@@ -661,8 +663,9 @@ With the 80.46 um tile this gives 375.84 x 245.16 um (1.53:1), the height rounde
 The band is sized by the macros and their wiring rather than by cell area. The plan estimated the top's cells at about
 2,600 um² at synthesis, about a tenth of the band's 25,100 um² outside the macros. The first synthesis gave 5,210 um²
 (top run 1), and in top run 12 (top_r12) the top's 44,801 placed cells take 6,824 um², about a quarter of the 26,000 um²
-that the built band leaves outside the SRAMs. A change of the tile's side changes the outline by four times the change
-in width and twice in height.
+that the built band leaves outside the SRAMs. Sign-off of top run 16 counts 7,002.7 um² of the top's cells and 31,706
+cells with buffers and ties aside, on a die of 92,141 um². A change of the tile's side changes the outline by four
+times the change in width and twice in height.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -701,12 +704,14 @@ LVT buffers (BUFx12f every 60 to 100 um) costs 0.63 ps/um at SS with the 5% late
 ps. With about 130 ps for the launching register into its first segment and 26 ps for the branches to eight tiles the
 budget is 414 ps, rounded up to 450 ps for every tile input and output (38% of the period). About 690 ps is then left
 for each path from a tile pin to its register. The wire and buffer delays above are the plan's estimates. The budgets
-stand in the tile's sign-off configuration, and the routed tile meets them there (tile run 11). The paths across the
-band pass in flat timing through both levels (top run 12).
+stand in the tile's sign-off configuration, and the routed tile meets them there (tile runs 11 and 12). The paths
+across the band pass in flat timing through both levels (top run 16).
 
 Cell flavors
 ~~~~~~~~~~~~
 
 LVT is the main flavor. SLVT goes only on paths that need it and is held to at most 25% of the cells of each level,
 which at the planned cell counts is about 5,500 cells in a tile and 4,250 at the top. After the threshold-voltage ECO,
-19 of the top's 44,801 standard cells are SLVT and none of the tile's (top run 12).
+19 of the top's 44,801 standard cells were SLVT and none of the tile's in top run 12. In top run 15 that ECO took 61
+cells to SLVT for setup, and ``make checks`` found 0.1% of the top's cells SLVT. The timing ECO of top run 16 added
+one SLVT buffer.

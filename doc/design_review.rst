@@ -76,8 +76,8 @@ in both runs.
      - Regions are found by parallel comparisons, and the demapper spans four stages (M1 to M4).
      - Placed timing of the tile at SS, in which the demapper's worst path (``u_demap/current`` to
        ``u_demap/m1_metric_i``) kept +133.0 ps (tile run 6), and sign-off's setup check on the routed tile at every
-       corner, +42.7 ps at SS in tile run 11 and +38.7 ps in tile run 12. The records of the routed tiles do not list
-       the demapper's own paths.
+       corner, +42.7 ps at SS in tile run 11 and +38.7 ps in tile run 12, which the tile of top run 16 repeats. The
+       records of the routed tiles do not list the demapper's own paths.
    * - R8
      - A 68 um tile of about 1,800 flops and 20,000 gates needs about 2,870 um² at synthesis and 3,280 to 3,770 um²
        after scan, clock tree and repair, which is 71% to 82% of 68 x 68 um against the 58% target.
@@ -86,7 +86,9 @@ in both runs.
      - The first synthesis (tile run 1: 27,797 cells and 3,006 flops, above the review's estimate), the outline set
        from the scan netlist (tile run 8) and then from the routed area (tile run 10), and the utilization script on
        the routed 80.46 um tile: 58.2% in tile run 11 (``make checks`` in top run 12) and 58.3% in tile run 12
-       (sign-off). Sign-off's goals check passes on both outlines (Outline goals, in the run records).
+       (sign-off). Sign-off's goals check passes on both outlines (Outline goals, in the run records), and again in
+       top run 16 (the tile's die 6,473.8 um² with a goal of 6,475 um², the top's 92,141 um² with a goal of
+       92,150 um²).
    * - R9
      - The sequencer, configuration and ring registers of the top were ungated, which leaves 80% to 84% of the top's
        flops behind gates against 92%.
@@ -99,8 +101,9 @@ in both runs.
        plan's split of the 3% did not follow these figures.
      - minor
      - 0.5% goes to the tile and 2.5% to the top, with feed points on the M9 straps under each bump pad.
-     - Sign-off's ``ir`` check at both levels: 0.23% against 0.5% in the tile (tile runs 11 and 12), and 1.13% on VDD
-       and 1.27% on VSS against 2.5% at the top, fed at the modeled bump pads (top run 12, sign-off run top_r12).
+     - Sign-off's ``ir`` check at both levels: 0.15% on VDD and 0.23% on VSS against 0.5% in the tile (tile run 12,
+       repeated in top run 16), and 1.25% on VDD and 1.29% on VSS against 2.5% at the top, fed at the modeled bump
+       pads (top run 16).
    * - R11
      - A skid of two entries covers one register each way. A stage added in the band puts one more request in flight,
        and the third request overwrites an entry.

@@ -9,45 +9,60 @@ to 15), and ``clk`` enters at the middle of the north edge. The deframer is best
 the control processor to the east. The outline is 375.84 x 245.16 um, set from the tile's as described under Floorplan
 in the Architecture document.
 
-The views and figures below are those of top run 12 with tile run 11, unless a figure names another run. Sign-off gave
-SIGNOFF PASS at both levels there (sign-off run top_r12 for the top). One target is not met in that run, the clock skew
-through both levels, which is over its limit by less than 0.05 ps (see Clocks).
+The views and figures below are those of top run 16, the release build, whose tile is that of tile run 12, unless a
+figure names another run. Every target of the block is met in that run, and both levels give SIGNOFF PASS under
+``signoff run --release``, the tile with 28 checks and the top with 30, among them slack on all 42 items, DRC, LVS, IR
+drop, mutants and goals. The top's plain run in ``make signoff`` was left open by its record check alone, because the
+figures had moved from those recorded for top_r12, and the record was written again with ``--record`` before the
+release run.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases into ``build/handoff`` and reads each one
 back with the tool that would use it. A ``MANIFEST`` lists every file with its size, SHA-256 checksum and the commit
-it was built from.
+it was built from. In top run 16 it wrote the 22 files below at commit 5616933, and every read-back passed.
 
-.. list-table::
+.. list-table:: Hand-off views of top run 16
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 56 22
 
    * - File
      - Contents and use
+     - Size (bytes)
    * - ``vbp_top.gds``, ``vbp_tile.gds``
      - Streams. The top's stream contains the tile's layout, placed eight times. The kit has no layout for
        ``fakeram7_256x32``, so its 16 instances are empty cells, which the SRAM's own stream must fill by name before
        the chip's DRC and LVS
+     - 126,473,296 and 33,748,506
    * - ``vbp_top.v``, ``vbp_tile.v``
      - Netlists without supply pins, for timing and simulation, with the scan chains stitched. The top's netlist holds
        the tiles (``u_tile0`` to ``u_tile7``) and the SRAMs as cells
+     - 9,332,920 and 4,070,872
    * - ``vbp_top.pg.v``, ``vbp_tile.pg.v``
      - Netlists with supply pins, for LVS. Fill, decap and tap cells are left out of both netlists
+     - 10,726,282 and 4,842,574
    * - ``vbp_top_{SS,TT,FF}.spef``, ``vbp_tile_{SS,TT,FF}.spef``
      - Parasitics of one level each, the top's ending at the tile pins. ASAP7 has one set of extraction rules, so the
        three files of a level are the same
+     - 95,395,497 each and 36,639,798 each
    * - ``vbp_top.func.sdc``, ``vbp_top.shift.sdc``
      - The top's constraints of each mode, standing alone: port budgets written as numbers against their reference
        registers and nothing sourced
+     - 165,452 and 163,612
    * - ``vbp_top.lef``
      - The top's abstract: signal pins, obstructions on M1 to M7 over the whole outline, and the VDD and VSS straps on
        M8 and M9 as supply pins (see Pins and Power)
+     - 77,882
    * - ``vbp_top_{SS,TT,FF}.lib``
      - The top's timing model in ``func``, one corner written in each session and without driving cells
-   * - ``vbp_tile.lef``, ``vbp_tile_{SS,TT,FF}.lib``
-     - The tile's abstract and timing models, as the top was built with them
+     - 328,443, 327,873 and 327,654
+   * - ``vbp_tile.lef``
+     - The tile's abstract, as the top was built with it
+     - 33,303
+   * - ``vbp_tile_{SS,TT,FF}.lib``
+     - The tile's timing models, as the top was built with them
+     - 155,848, 155,612 and 155,477
 
 The views fit together by level. The top's netlist, parasitics and Liberty model time the top with each tile as a cell
 of the tile's Liberty model, while the tile's views add the inside of the tiles.
@@ -81,9 +96,30 @@ of the tile's Liberty model, while the tile's views add the inside of the tiles.
      - 
      - ``vbp_top.gds``, once the SRAM's stream is merged
 
-Both timing uses read the SDC of the mode. Read with the top's netlist and SPEF, the SDC alone gives the flow's worst
-setup and hold within 1 ps (top run 12: setup 15.63 ps at SS in sign-off run top_r12 against the flow's 16.3 ps, hold
-4.69 ps at FF in both).
+Both timing uses read the SDC of the mode. Read with the top's netlist and SPEF in top run 16, the SDC alone gave the
+same worst slack as the flow's own session in each mode, as listed below. The hold figures are those of the flow's
+multi-corner session. Sign-off's hold figures, which are positive in both modes, are given under Timing.
+
+.. list-table:: SDC read back against the flow's session, top run 16
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - SDC read back
+     - Flow's session
+   * - ``func`` setup, SS
+     - 31.97 ps
+     - 31.97 ps
+   * - ``func`` hold, FF
+     - −7.20 ps
+     - −7.20 ps
+   * - ``shift`` setup, SS
+     - 4,477.66 ps
+     - 4,477.66 ps
+   * - ``shift`` hold, FF
+     - −0.86 ps
+     - −0.86 ps
+
 The top's Liberty model times the tiles through the tile's, so it leaves out paths inside a tile. In ``shift``, OpenSTA
 with the kit's libraries passes no clock edge through a clock gate whose enable is held high, so the registers behind
 those gates stay untimed unless the condition on the gate's clock arcs is removed, as the project's flat timing does.
@@ -95,7 +131,8 @@ The signal pins lie in the band between the tile rows, on M4 on the west and eas
 middle of the north edge. Each pin is 0.24 um deep and 0.024 um wide and sits on a routing track of its layer. The
 south edge has no pins. In the table, order counts from the south end of the west and east edges and from the west end
 of the north edge, and each bus lists its bits in the order in which they are met. From and To give the centres of the
-first and last pin of a row along the edge, measured from the block's south-west corner.
+first and last pin of a row along the edge, measured from the block's south-west corner. The abstract of top run 16
+has 417 signal pins (186 west, 230 east, 1 north) and is byte for byte that of top run 12.
 
 .. include:: vbp_top_pins.rst
 
@@ -142,40 +179,38 @@ rows together with their run.
    * - ``clk``
      - SS
      - 29,052
-     - 446.4 to 546.4 ps
-     - 100.0 ps
-     - top run 12, tile run 11
+     - 474.4 to 549.0 ps
+     - 74.6 ps
+     - top run 16
    * - ``clk``
      - TT
      - 29,052
-     - 327.7 to 418.9 ps
-     - 91.2 ps
-     - top run 12, tile run 11
+     - 352.9 to 421.9 ps
+     - 69.0 ps
+     - top run 16
    * - ``clk``
      - FF
      - 29,052
-     - 257.5 to 346.4 ps
-     - 88.8 ps
-     - top run 12, tile run 11
+     - 284.4 to 351.7 ps
+     - 67.3 ps
+     - top run 16
    * - ``ring_clk``
      - SS
      - 50
-     - 128.7 to 133.1 ps
-     - 4.4 ps
-     - top run 12
+     - 127.3 to 130.4 ps
+     - 3.1 ps
+     - top run 16
    * - ``ring_clk``
      - FF
      - 50
-     - 74.5 to 77.9 ps
-     - 3.4 ps
-     - top run 12
+     - 73.7 to 75.9 ps
+     - 2.2 ps
+     - top run 16
 
-The insertion delay meets its limit with 48.6 ps to spare at SS. The skew of ``clk`` at SS sits at its limit of 100 ps
-in top run 12. Unrounded it exceeds the limit by less than 0.05 ps, so the script judges it failed, and the miss stands
-in ``signoff/pending``. The chip gets no skew margin from this run. The earliest sinks are the top's own flops
-(446.4 ps) and the latest are the flops of tile 5 (546.4 ps). Tile run 12, with the rebuilt tile tree, signs off, and
-its flops spread over 33.7 ps at SS on sign-off's parasitics against 62 ps in tile run 11. Top run 14, the top built on
-it with the rebuilt top tree, has reached only the global route stage, so neither tree is in the views.
+The insertion delay of ``clk`` meets its limit with 46.0 ps to spare at SS, and its skew with 25.4 ps. Both trees are
+those rebuilt after top run 12, whose skew of 100.0 ps at SS missed the limit by less than 0.05 ps. The tile's flops
+now spread over 33.7 ps at SS on sign-off's parasitics (tile run 12), against 62 ps in tile run 11. Sign-off's clock
+slew of the top is 54.3 ps at TT against its limit of 60 ps.
 
 Port budgets
 ------------
@@ -232,14 +267,93 @@ registers see the same clock arrival. The derivation is under Port budgets in th
      - ``ring_clk``
 
 In top run 12 the mean clock arrival was 477.2 ps after the ``clk`` pin at SS and 290.3 ps at FF, and 131.4 ps and
-76.8 ps after the ``ring_clk`` pin. The registers on port paths lay within 25.9 ps of it (sign-off's port skew,
-top_r12). The hand-off SDC writes the reference with ``-reference_pin`` as one register whose clock arrives at the mean
-(``u_sample_in/entry_group[20]`` for ``clk`` and ``u_ring/ring_out_data[0]`` for ``ring_clk`` in ``func``). The
+76.8 ps after the ``ring_clk`` pin. In top run 16 the registers on ``clk`` port paths lie within 25.5 ps of the mean
+at SS, 19.1 ps at TT and 20.6 ps at FF (sign-off's port skew, against a limit of 58.8 ps). The hand-off SDC writes the
+reference with ``-reference_pin`` as one register whose clock arrives at the mean (``u_sample_in/entry_group[20]`` for
+``clk`` and ``u_ring/ring_out_data[0]`` for ``ring_clk`` in ``func``). The
 resets are bounded differently, by a maximum delay of one period from the pin and without a hold check, because they
 assert asynchronously and are released through a synchronizer.
 
-The tightest port path of top run 12 runs from ``llr_tready`` into the clock-gate enable of the LLR output, with 1.0 ps
-of setup slack at SS in flat timing, so the decoder must keep exactly to its 590 ps.
+Timing
+------
+
+Sign-off times each level in both modes at every corner, and the project's flat timing reads both netlists together
+with sign-off's parasitics (``make flat-timing``). The worst slack of each check in top run 16 is listed below. The
+tile's figures are those of tile run 12, which the tile of top run 16 repeats.
+
+.. list-table:: Worst slack, top run 16
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - ``vbp_tile``
+     - ``vbp_top``
+     - Flat, both levels
+   * - ``func`` setup, SS
+     - +38.7 ps
+     - +32.0 ps
+     - +28.7 ps
+   * - ``func`` setup, TT
+     - 
+     - +176.8 ps
+     - 
+   * - ``func`` setup, FF
+     - 
+     - +247.8 ps
+     - 
+   * - ``func`` hold, SS
+     - 
+     - +8.5 ps
+     - 
+   * - ``func`` hold, TT
+     - 
+     - +11.2 ps
+     - 
+   * - ``func`` hold, FF
+     - +6.7 ps
+     - +9.7 ps
+     - +6.7 ps
+   * - ``shift`` setup, SS
+     - +5,688 ps
+     - +4,477.7 ps
+     - +4,436.2 ps
+   * - ``shift`` hold, SS
+     - 
+     - +8.5 ps
+     - 
+   * - ``shift`` hold, FF
+     - +6.7 ps
+     - +9.7 ps
+     - +6.7 ps
+   * - Output hold, FF
+     - 
+     - +32.7 ps
+     - 
+   * - Recovery, SS
+     - 
+     - +616 ps
+     - 
+
+An empty cell is a figure not given for the run. The top's worst setup path runs from
+``u_sample_in/read_select[0]`` to the enable of an arbiter lane gate
+(``u_arbiter/g_skid[2].g_lane[0].u_lane_gate.u_icg/ENA``), and its worst hold path from
+``u_arbiter/g_slot[7].data_q[15]`` to the scan input of ``u_arbiter/g_skid[1].g_lane[7].data_q[15]``. The tile's worst
+setup path runs from ``u_agu/setup_cycle[7]`` to ``u_agu/position[11]``.
+
+The port path from ``llr_tready`` into the clock-gate enables of the LLR output was the block's tightest. It had
++1.0 ps of setup slack at SS in flat timing in top run 12, and it missed by 4.9 ps in sign-off in top run 15. The clock
+pins of those gates arrived at 301 ps (SS), while the budget of ``llr_tready`` counted from the mean arrival of the port
+registers, 541.9 ps, and a hold buffer on the port's trunk (HB4xp67, 66.5 ps) delayed every branch of the net. The
+timing ECO of top run 16 (``flow/timing_eco.tcl``) changed five cells on the routed top:
+
+- The hold buffer ``hold16905`` on the trunk was resized to a BUFx4.
+- The NOR2x2 ``u_llr_out/_17634_`` was resized.
+- A new SLVT BUFx8, ``clone16906``, took part of the load.
+- Two new hold buffers, ``u_llr_out/hold16907`` and ``u_llr_out/hold16908``, went onto the branches that need hold.
+
+84 nets were routed again. On the ECO's own timing the top went from setup −2.2 ps at SS and hold −1.9 ps at FF to
+setup +32.2 ps and hold +9.8 ps in ``func`` (+12.8 ps in ``shift``). The path is no longer the worst of the top in
+sign-off. The decoder must still keep to its 590 ps budget.
 
 Resets
 ------
@@ -344,31 +458,31 @@ measured to use. Sign-off computes the drop at 0.7 V with the workload's power a
    :widths: 10 22 22 22 24
 
    * - Rail
-     - Top (top_r12)
-     - Tile (tile run 11)
+     - Top (top run 16)
+     - Tile (tile run 12)
      - Inside the block
      - Left outside the block
    * - VDD
-     - 1.13% (7.91 mV)
+     - 1.25% (8.73 mV)
      - 0.15% (1.08 mV)
-     - 1.28% (8.99 mV)
-     - 1.72% (12.0 mV)
+     - 1.40% (9.81 mV)
+     - 1.60% (11.2 mV)
    * - VSS
-     - 1.27% (8.87 mV)
+     - 1.29% (9.01 mV)
      - 0.23% (1.61 mV)
-     - 1.50% (10.5 mV)
-     - 1.50% (10.5 mV)
+     - 1.52% (10.6 mV)
+     - 1.48% (10.4 mV)
 
-The block's share adds the worst points of the two levels, which lie in different places (the top's in the bank slice
-of bank 11 at the middle of the band, the tile's at a clock buffer), so it is an upper bound. With the views of top
-run 12 the chip therefore has at least 1.50% of each rail for its own drop (10.5 mV on VSS, 12.0 mV on VDD). A later
-run that uses more of its share leaves the chip less.
+Sign-off's limits are 2.5% for the top and 0.5% for the tile. The block's share adds the worst point of each
+level, wherever it lies, so it is an upper bound. VSS is the worse rail, and on it the chip is left 3% − 1.29% −
+0.23% = 1.48% (10.4 mV) outside the block, against 1.60% (11.2 mV) on VDD. A later run that uses more of its share
+leaves the chip less.
 
-In sign-off's workload run (top run 12, sign-off run top_r12, TT) the block draws 124.9 mW. Of this, 9.2 mW is in the
-top's own cells, 44.3 mW in the eight tiles at tile run 11's 5.54 mW each, and 71.4 mW in the SRAMs, each taken at its
-Liberty view's power plus the specification's 2.0 mW. The IR-drop analysis uses the same figures. The power summary
-gives the standard-cell power of the workload, idle and two-lane loads at SS and TT, with the SRAM figures marked as
-estimates. ``make handoff`` does not copy that summary into the views.
+In sign-off's workload run of top run 16 (TT) the block draws 125.2 mW, with each SRAM taken at its Liberty view's
+power plus the specification's 2.0 mW, and the IR-drop analysis uses the same figures. In top run 12 (sign-off run
+top_r12), whose total was 124.9 mW, 9.2 mW was in the top's own cells, 44.3 mW in the eight tiles at 5.54 mW each and
+71.4 mW in the SRAMs. The power summary gives the standard-cell power of the workload, idle and two-lane loads at SS and
+TT, with the SRAM figures marked as estimates. ``make handoff`` does not copy that summary into the views.
 
 Test
 ----
@@ -419,7 +533,8 @@ In shift both clocks run at 100 MHz, and ``scan_en`` and ``test_mode`` are held 
 synchronizers, so ``rst_n`` and ``ring_rst_n`` must be held high as well. Only ``func`` and ``shift`` are constrained
 modes of the block, so capture has no constraints of its own. In functional operation the chip must hold ``scan_en``
 and ``test_mode`` low. ``make top-scan-shift`` shifts through all 16 chains of the final netlist and fails on a copy
-with two scan inputs exchanged (top run 12).
+with two scan inputs exchanged (top run 16). The tile's own scan shift passes through its four chains of 688 or 689
+flops and fails on such a copy as well.
 
 Estimates and unchecked items
 -----------------------------
@@ -429,12 +544,13 @@ figure that involves the SRAMs is an estimate.
 
 - Timing through the SRAMs comes from the typical view at every corner, with 10% early and late derates on its cells.
 - Sign-off takes each SRAM at its Liberty view's power plus the specification's 2.0 mW, and so do the block's
-  124.9 mW and the IR drop under Power. The power summary lists the SRAMs both ways and leaves them out of the power
+  125.2 mW and the IR drop under Power. The power summary lists the SRAMs both ways and leaves them out of the power
   ratios.
 - The 16 SRAM cells of ``vbp_top.gds`` are empty. Sign-off's DRC and LVS (top_r12) took them as their LEF pins, so the
   inside of an SRAM is first checked at the chip, once the SRAM's stream is merged.
 
-Sign-off's layout checks of top_r12 also cover less than a full deck, in these ways:
+In top run 16 sign-off's DRC found all 258 rules clean at both levels, and the top's LVS was clean. As recorded for
+top_r12, these layout checks cover less than a full deck, in these ways:
 
 - DRC ran its 258 rules on 190 of the die's 950 windows, drawn by sign-off, and did not judge the 239,056 markers in
   the 19 rules that stock blocks break as well.

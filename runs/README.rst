@@ -288,6 +288,16 @@ record says otherwise. Each run has a record in this folder.
      - 0
      - 0
      - 64,316 (70%, after the clock tree)
+   * - top-r16
+     - 834f539 through the threshold-voltage ECO (clean run, both levels), then 5616933 (timing ECO)
+     - vbp_top
+     - sign-off and release (SIGNOFF PASS under --release)
+     - +32.0
+     - 0
+     - +8.5 (SS)
+     - 0
+     - 0
+     - 7,002.7 of cells (sign-off), die 92,141
 
 Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their
 netlists are not kept. Hold, overflow and DRC count come from the clock tree and routing stages. Tile run 9's DRC count

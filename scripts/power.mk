@@ -61,7 +61,7 @@ power_doc_command = python3 scripts/power_doc.py --commit $(POWER_COMMIT) --sram
 
 power-doc: $(POWER_LOGS)
 	@test -n "$(POWER_RUN)" || { echo "power-doc: POWER_RUN must name the run of the final databases"; exit 1; }
-	$(power_doc_command) --run-name $(POWER_RUN) --tile-run '$(POWER_TILE_RUN)' --judged $(POWER)/$(POWER_CORNER) \
+	$(power_doc_command) --run-name '$(POWER_RUN)' --tile-run '$(POWER_TILE_RUN)' --judged $(POWER)/$(POWER_CORNER) \
 	  --reference $(POWER)/$(POWER_REFERENCE) --out $(POWER_DOC)
 
 # each must fail and leave no page: the judged log cut short, a report without its last section, a report whose top

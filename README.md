@@ -6,28 +6,24 @@ operations. Eight lane tiles (`vbp_tile`, hardened once and placed eight times) 
 a 16-bank sample memory of `fakeram7_256x32` SRAMs with its conflict arbiter and crossbars, the operation sequencer, a
 128-bit AXI4-Stream sample input, a 128-bit AXI4-Stream LLR output and a configuration ring node on its own 100 MHz clock.
 
-![vbp_top routed in top run 12, cells coloured by unit as the legend names them, with the eight tiles and sixteen SRAMs in grey](runs/top-r12-route.png)
-![vbp_tile routed in tile run 11, cells coloured by unit](runs/tile-r11-route.png)
+![vbp_top routed in top run 16, cells coloured by unit as the legend names them, with the eight tiles and sixteen SRAMs in grey](runs/top-r16-route.png)
+![vbp_tile routed in top run 16's build (as tile run 12), cells coloured by unit](runs/tile-r16-route.png)
 
-The RTL is frozen at commit d439dd4, the last functional change; a later change to it is made as an ECO, as the
-specification describes. `make signoff` takes both levels to GDS and runs the sign-off and the project's own scripts.
-The last full sign-off is that of top run 12 on tile run 11: the tile with SIGNOFF PASS (26 checks) and the top with
-SIGNOFF PASS (29 checks, run top_r12), in both modes (`func`, `shift`) at every corner, with DRC, LVS and static IR
-drop. Flat timing through both levels with sign-off's parasitics passes there (func setup +1.0 ps at SS, hold +4.7 ps
-at FF). One target is still missed, so the design is not signed off: the clock skew through both levels is 100.0 ps at
-SS, over its 100 ps limit by less than 0.05 ps (`signoff/pending`).
+The RTL is frozen at commit d439dd4, the last functional change. `make signoff` takes both levels to GDS and runs the
+sign-off and the project's own scripts. Release 1.0 is top run 16 (runs/top-r16), a `make signoff` from a clean
+checkout and an empty build folder, started at commit 834f539 and continued in the same build at commit 5616933, which
+adds the timing ECO stage. The stamps reran every stage whose inputs that commit changed. Both levels give SIGNOFF PASS under `signoff run --release`, in both modes (`func`,
+`shift`) at every corner, with DRC, LVS and static IR drop. Flat timing through both levels and the clock tree through
+both levels meet their limits, every target below is met, and `signoff/pending` is empty.
 
-The clock trees have since been rebuilt at their cause. The clean `make signoff` of top run 15 (commit 8267b58,
-runs/top-r15) meets the skew with 74.6 ps at SS and 67.8 ps at FF and gives the tile SIGNOFF PASS, but the top fails
-sign-off by setup -4.9 ps (llr_tready into clock-gate enables) and hold -1.9 ps, so that run is not signed off either. Inside the tile, delay buffers whose whole subtree is late are taken out and early clock gates are padded
-(`flow/clock_trim.tcl`): in tile run 12 the tile's flops spread over 33.7 ps at SS on sign-off's parasitics, against 62
-ps in tile run 11, and the tile signs off with SIGNOFF PASS (27 checks, runs/tile-r12). At the top, late delay buffers and leaf
-pads come out, the tree is moved to the middle of the tiles' flop arrivals at its root, each leaf is aimed there, and
-the lockup latches, which run 12 showed late on their falling edge, move up the tree (`flow/clock_balance.tcl`). Top
-run 14, the top of a clean `make signoff` whose tile came out identical to tile run 12, has reached the global route
-stage with it, where the trunk read 33 ps later than in the balancing session (runs/top-r14).
-The flow's parasitics now reach every net (`flow/names.tcl`), the clock ECO stage that never finished is gone, and the
-testbench fails on a read of data that its stimulus never wrote.
+The clock trees were rebuilt at their cause. Inside the tile, delay buffers whose whole subtree is late are taken out
+and early clock gates are padded (`flow/clock_trim.tcl`). At the top, late delay buffers and leaf pads come out, the
+tree is moved to the middle of the tiles' flop arrivals at its root, each leaf is aimed there on the global route, and
+the lockup latches move up the tree (`flow/clock_balance.tcl`). The flat clock skew went from 100.0 ps in top run 12 to
+74.6 ps. The leaf pads moved the port registers' mean clock later than the clock gates' own pins, so a hold buffer on
+the trunk of `llr_tready` left its path into the LLR output's clock-gate enables short by 4.9 ps in top run 15. The
+timing ECO on the routed top (`flow/timing_eco.tcl`) moved that delay onto the branches that need it, with five cells
+changed.
 
 ## Targets
 
@@ -35,21 +31,58 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 850 MHz (1176 ps) | tile: sign-off setup +42.7 ps (SS) and hold +7.9 ps (FF) in both modes, SIGNOFF PASS; top: sign-off setup +15.6 ps (SS) and hold +4.7 ps (FF) in both modes, SIGNOFF PASS, after the threshold-voltage ECO; flat timing through both levels with sign-off's parasitics: func setup +1.0 ps (SS, llr_tready into the LLR output's clock-gate enable), hold +4.7 ps (FF), shift setup passes | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
-| Complex multiply-accumulates a cycle | 8 | 8.000 (`FIGURE cmac_per_cycle`, bench run test=workload) | signoff bench | 3fa8fd4 |
-| Cells a tile | 22,000 (estimate) | 24,881 at first synthesis with RF_ENTRIES 8 | runs/tile-r06 | 2918e4c |
-| Cells of the top | 17,000 (estimate) | 39,868 at first synthesis, 35,053 at RTL freeze and 35,029 in the synthesis of top run 8 (sign-off's `synth_cells`) (open) | runs/top-r01, runs/top-r08 | 8e01931, 1312c62 |
-| Outline | tile at most 6,475 um², top at most 92,150 um² | tile 80.46 x 80.46 um (6,473.8 um²), top 375.84 x 245.16 um (92,141 um²), sign-off's goals check passes at both levels | runs/outline-goals, runs/tile-r12 | fc1b636 |
-| Tile utilization | 58% at the end | 58.2% routed at 80.46 um square (`scripts/utilization.py`) | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
-| Channels between tiles | at most 12 um | 10.02 um (`scripts/channels.py` on the routed top) | runs/top-r12 | ded8525 |
-| Gather latency | at most 8 cycles | 6 cycles over 761 conflict-free gather steps, and a replayed request issues 1 cycle after it lost arbitration (`FIGURE gather_latency_max`, `FIGURE replay_issue_delay_max`, `make latency` with `tb/vbp_latency_tb.sv`); both fail on a delayed RTL copy | runs/bench-checks | 44c5140 |
-| Insertion delay and skew | 595 ps and 100 ps through the hierarchy | 473.7 to 548.3 ps, skew 74.6 ps at SS; 283.8 to 351.6 ps, skew 67.8 ps at FF (`scripts/clock_tree.tcl` on both final netlists with sign-off's parasitics): met. The top's tree is balanced on the global route and the tile's tree rebuilt (33.7 ps). The leaf pads leave setup -4.9 ps and hold -1.9 ps in the top's sign-off (signoff/pending) | runs/top-r15 | 8267b58 |
-| SLVT share | at most 25% | 0% (tile), 0.0% (top: 19 of 44,801 standard cells, after the ECO) (`scripts/slvt_share.py` on the final databases) | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
-| Flops behind clock gates | at least 92% | 99.9% (tile), 97.5% (top) in the synthesized netlists (`scripts/gated_flops.py`) | runs/tile-r11, runs/top-r12 | d439dd4 |
-| Static IR drop | 0.5% tile, 2.5% top | tile: passes sign-off's `ir` check; top: 1.13% on VDD and 1.27% on VSS, fed at the modeled bumps (sign-off's `ir` check) | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
-| Idle and two-lane power | 15% and 40% of full load | idle 13.1% and two lanes 37.5% of the workload's standard-cell power (48.53 mW), and at TT for reference 5.9% and 32.3% (of 56.09 mW), in windows between the testbench's `POWER MARK` lines, on the final netlists of top run 12 and tile run 11 with their parasitics (`make power-ratios`, the power summary; SRAM power, an estimate, is left out) | runs/power-ss | c47099a |
-| Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops, shift passes on the routed tile; top: 16 chains of 45 to 2,065 flops with 31 lockup latches, shift passes through all 16 on the final netlist and fails on a copy with two SI connections swapped | runs/tile-r11, runs/top-r12 | 59f42c2, ded8525 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, tile run 11 and its rebuild; 27 checks on tile run 12 with the rebuilt tree); top: SIGNOFF PASS (29 checks, run top_r12, with tile run 11) | runs/tile-r11, runs/tile-r12, runs/top-r12 | 59f42c2, 44c5140, ded8525 |
+| Core clock | 850 MHz (1176 ps) | tile: sign-off setup +38.7 ps (SS) and hold +6.7 ps (FF) in both modes; top: sign-off setup +32.0 ps (SS) and hold +8.5 ps (SS) and +9.7 ps (FF) in both modes, after the threshold-voltage and timing ECOs; flat timing through both levels with sign-off's parasitics: func setup +28.7 ps (SS), hold +6.7 ps (FF) in both modes, shift setup +4,436.2 ps | runs/top-r16 | 5616933 |
+| Complex multiply-accumulates a cycle | 8 | 8 (`FIGURE cmac_per_cycle`, bench run test=workload; sign-off's `bench_cmac_per_cycle` and goals check) | runs/top-r16 | 5616933 |
+| Cells a tile | 22,000 (estimate) | 24,881 at synthesis with RF_ENTRIES 8 (sign-off's `synth_cells`, the same since tile run 6), 22,686 with buffers and ties aside | runs/tile-r06, runs/top-r16 | 2918e4c, 5616933 |
+| Cells of the top | 17,000 (estimate) | 39,868 at first synthesis, 35,029 by sign-off's count of the synthesized netlist (`synth_cells`, the same in top runs 12 and 16) and 31,706 cells with buffers and ties aside in sign-off's size check; the estimate is exceeded about twice over (architecture document, Cells and area) | runs/top-r01, runs/top-r16 | 8e01931, 5616933 |
+| Outline | tile at most 6,475 um², top at most 92,150 um² | tile 80.46 x 80.46 um (6,473.8 um²), top 375.84 x 245.16 um (92,141 um²), sign-off's goals check passes at both levels | runs/top-r16 | 5616933 |
+| Tile utilization | 58% at the end | 58.3% routed at 80.46 um square (`scripts/utilization.py`, `make checks`) | runs/top-r16 | 5616933 |
+| Channels between tiles | at most 12 um | 10.02 um (`scripts/channels.py` on the routed top, `make checks`) | runs/top-r16 | 5616933 |
+| Gather latency | at most 8 cycles | 6 cycles, and a replayed request issues 1 cycle after it lost arbitration (`FIGURE gather_latency_max`, `FIGURE replay_issue_delay_max`, `make latency` with `tb/vbp_latency_tb.sv`, in top run 16's `make signoff`); both assertions fail on a delayed RTL copy (runs/bench-checks) | runs/top-r16 | 5616933 |
+| Insertion delay and skew | 595 ps and 100 ps through the hierarchy | 474.4 to 549.0 ps, skew 74.6 ps at SS; 284.4 to 351.7 ps, skew 67.3 ps at FF; 352.9 to 421.9 ps, skew 69.0 ps at TT (29,052 sinks, `scripts/clock_tree.tcl` on both final netlists with sign-off's parasitics) | runs/top-r16 | 5616933 |
+| SLVT share | at most 25% | 0.0% (tile), 0.1% (top: 63 of 46,420 standard cells, after both ECOs) (`scripts/slvt_share.py` on the final databases, `make checks`) | runs/top-r16 | 5616933 |
+| Flops behind clock gates | at least 92% | 99.9% (tile, 2,750 of 2,753), 97.5% (top, 6,843 of 7,015) in the synthesized netlists (`scripts/gated_flops.py`, `make checks`) | runs/top-r16 | 5616933 |
+| Static IR drop | 3% per rail, shared in the limits as 0.5% for the tile and 2.5% for the top | tile: 0.15% on VDD and 0.23% on VSS; top: 1.25% on VDD and 1.29% on VSS, fed at the modeled bumps (sign-off's `ir` check) | runs/top-r16 | 5616933 |
+| Idle and two-lane power | 15% and 40% of full load | idle 13.2% and two lanes 37.6% of the workload's standard-cell power (48.84 mW), in windows between the testbench's `POWER MARK` lines, on the final netlists with their parasitics at SS (`make power-ratios`; SRAM power, an estimate, is left out, and the power summary gives TT for reference) | runs/top-r16 | 5616933 |
+| Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops; top: 16 chains of 45 to 2,065 flops through the tiles; shift passes through every chain of both final netlists and fails on a copy with two SI connections swapped (`make scan-shift top-scan-shift`) | runs/top-r16 | 5616933 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks), under `--release` too; top: SIGNOFF PASS under `--release` (30 checks), once the record of sign-off was written again from this build; in `make signoff` it passed every check but that record | runs/top-r16 | 5616933 |
+
+## Release 1.0
+
+Release 1.0 is the build of commit 5616933, top run 16: a clean `make signoff` (runs/top-r16), then `signoff run
+--release` at both levels and `make handoff` from the same build. The record of sign-off (runs/signoff.csv) was
+written again from that build in a run of its own.
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `vbp_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
+| `vbp_top` | SIGNOFF OPEN, 29 checks passed, the record open until written again | SIGNOFF PASS, 30 checks |
+
+Open items: none. `signoff/pending` is empty, and every target of the table above is met in top run 16.
+
+`make handoff` writes these views into `build/handoff`, reads each one back with the tool that would use it, and lists
+them with their SHA-256 checksums and commit in `MANIFEST` (none of them is committed):
+
+| View | Files | Size (bytes) |
+|---|---|---|
+| Layout, tiles and SRAMs merged | `vbp_top.gds` | 126,473,296 |
+| Tile layout | `vbp_tile.gds` | 33,748,506 |
+| Netlists, without and with supply pins | `vbp_top.v`, `vbp_top.pg.v` | 9,332,920 and 10,726,282 |
+| | `vbp_tile.v`, `vbp_tile.pg.v` | 4,070,872 and 4,842,574 |
+| Parasitics, one a corner (SS, TT, FF) | `vbp_top_*.spef` | 95,395,497 each |
+| | `vbp_tile_*.spef` | 36,639,798 each |
+| Abstracts | `vbp_top.lef`, `vbp_tile.lef` | 77,882 and 33,303 |
+| Timing models (SS, TT, FF) | `vbp_top_*.lib` | 328,443, 327,873 and 327,654 |
+| | `vbp_tile_*.lib` | 155,848, 155,612 and 155,477 |
+| Constraints, standing alone | `vbp_top.func.sdc`, `vbp_top.shift.sdc` | 165,452 and 163,612 |
+
+Read back by OpenSTA with the netlists and parasitics, the constraints give the flow's own worst figures to within
+0.03 ps (func setup +31.97 ps at SS, hold -7.20 ps at FF, shift hold -0.86 ps at FF). Those hold figures are the
+flow's, which times both corners in one session and reads the port budgets against another register than sign-off
+does. Sign-off, one corner at a time, gives +9.7 ps at FF in both modes. KLayout counts 8 instances of `vbp_tile`
+and 16 of `fakeram7_256x32` in the top cell. The integration notes give the pins, the supply connection, the clock's
+insertion and skew, the port budgets, resets and scan (Integration, in `doc/`), and the power summary is
+`doc/power.rst`.
 
 ## Layout of the repository
 
@@ -93,8 +126,8 @@ the scan shift through every chain at both levels (`scan-shift`, `top-scan-shift
 modes (`flat-timing`), insertion delay and skew from the `clk` port to every flop and SRAM clock pin (`clock-tree`), the
 power ratios of the idle, two_lane and workload runs on the final netlists at SS (`power-ratios`, with `POWER_CORNER=TT` for the typical corner), the checks of gated flops,
 SLVT share, channels and tile utilization (`checks`), the reset simulation and the latencies (`latency`). It takes
-several hours. The project's scripts are shown to fail on a bad input by `make check-faults` and `make timing-faults`
-(both run on the final inputs of tile run 11 and top run 8), `make power-faults` (on top run 12's final netlists) and `make pin-table-faults` (on top run 12's abstract with `rst_n`
+several hours. The project's scripts are shown to fail on a bad input by `make check-faults` (on top run 16's build)
+and `make timing-faults` (on the final inputs of tile run 11 and top run 8), `make power-faults` (on top run 12's final netlists) and `make pin-table-faults` (on top run 12's abstract with `rst_n`
 moved off the edge).
 
 Other targets: the stages of each level (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
