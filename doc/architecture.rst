@@ -713,5 +713,5 @@ Cell flavors
 LVT is the main flavor. SLVT goes only on paths that need it and is held to at most 25% of the cells of each level,
 which at the planned cell counts is about 5,500 cells in a tile and 4,250 at the top. After the threshold-voltage ECO,
 19 of the top's 44,801 standard cells were SLVT and none of the tile's in top run 12. In top run 15 that ECO took 61
-cells to SLVT for setup, and ``make checks`` found 0.1% of the top's cells SLVT. The timing ECO of top run 16 added
-one SLVT buffer.
+cells to SLVT for setup, and ``make checks`` found 0.1% of the top's cells SLVT. In top run 16, after the timing
+ECO, 63 of the top's 46,420 standard cells are SLVT (0.1%) and none of the tile's.
