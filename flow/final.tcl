@@ -9,13 +9,9 @@ if {[info exists ::env(VT_ECO)]} {
     }
   }
 }
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-
 set reports $::env(BUILD)/reports
 set start [clock seconds]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # fill, then the supplies of the new cells
 # a cell swapped to SLVT or RVT needs fill of its own implant beside it
@@ -39,6 +35,13 @@ write_spef $::env(BUILD)/final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(BUILD)/final.spef
 }
+
+# The constraints resolve each port budget against the register nearest the mean clock arrival when they are read,
+# so they follow the extracted parasitics: read on the bare netlist, the top's budgets counted from a lockup latch
+# whose clock, once extracted, arrives 30 ps before the mean at SS and 23 ps at FF.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # extracted timing at both corners
 source $::env(FLOW_DIR)/clock_report.tcl

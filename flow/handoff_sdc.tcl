@@ -8,9 +8,15 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $lib
   }
 }
+# The constraints resolve each port budget against the register nearest the mean clock arrival when they are read,
+# so the extracted parasitics of both corners come first: read on the bare netlist, the choice fell on a lockup latch
+# whose clock, once extracted, arrives 30 ps before the mean at SS and 23 ps at FF.
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(SPEF)
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # constraints as the timer holds them, with each port budget resolved against its reference register
@@ -38,9 +44,6 @@ close $handle
 file delete $sdc.tmp
 
 # the figures to hold the written file to: worst setup at SS and hold at FF on the flow's parasitics
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(SPEF)
-}
 set figures [open $::env(FIGURES) w]
 puts $figures [format "setup ss %.2f" [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]]
 puts $figures [format "hold ff %.2f" [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]]
