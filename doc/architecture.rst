@@ -285,7 +285,7 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz, `
 their ``test_enable`` inputs, and ``test_mode`` takes both resets from the ports past their synchronizers. Scan is full.
 Every flop is on a chain except the first stage of each synchronizer and both stages of the two reset synchronizers,
 which clear asynchronously (9 flops of the top). Chains are built per clock domain and stitched by location after
-placement. The table gives the chains of tile run 11 and top run 12 (``reports/scan_chains.txt``).
+placement. The table gives the chains of top run 16, whose tile is that of tile run 12 (``reports/scan_chains.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,7 @@ beside it and clocked from the same point of the tree, and the sequencer loads t
 Every level must have at least 92% of its flops behind a gate. The ungated flops are the synchronizers, the reset
 stages, the enable registers beside the gates, and the flags, pointers and counters that can change in any cycle, such
 as the arbiter's pending mask and stall, the return valid flags and the FIFO pointers. In the synthesized netlists of
-tile run 11 and top run 12 they are 3 of the tile's 2,753 flops (99.9% gated) and 172 of the top's 7,015 (97.5% gated).
+top run 16 (``make checks``) they are 3 of the tile's 2,753 flops (99.9% gated) and 172 of the top's 7,015 (97.5% gated).
 
 Floorplan
 ---------
@@ -376,7 +376,7 @@ Top outline
 
 The top was planned at 366 x 240 um and is 375.84 x 245.16 um (1.53:1) with the 80.46 um tile, from top run 6 on. The
 tiles sit in two rows of four against the north and south edges, with 10 um channels between them (the limit is 12 um)
-and 12 um margins at the west and east edges. As placed in top run 12 the channels measure 9.97 to 10.02 um
+and 12 um margins at the west and east edges. As placed in top run 16 the channels measure 9.97 to 10.02 um
 (``scripts/channels.py``). Lanes 0 to 3 form the south row from west to east, placed R0 with their pin edges facing
 north. Lanes 4 to 7 form the north row from west to east, mirrored (MX) with their pin edges facing south. Every tile's
 pins therefore face the band between the rows.
@@ -444,15 +444,15 @@ pad, on a pitch of about 50 um, and not along whole straps. Sign-off measured 0.
 tile (tile run 12, repeated in top run 16), and 1.25% on VDD and 1.29% on VSS at the top (top run 16).
 
 The specification takes 2.0 mW for each SRAM. Sign-off adds this to the power that the SRAM's Liberty view gives, so the
-16 SRAMs draw 71.4 mW in the workload run of top run 12 (top_r12), and the drops above include them. SRAM power is an
+16 SRAMs draw 71.4 mW in the workload run of top run 16 (39.4 mW from the Liberty view and 32.0 mW added), and the
+drops above include them. SRAM power is an
 estimate, because the kit's SRAM is a placeholder whose Liberty view holds the typical corner only.
 
 Idle standard-cell power must be at most 15% of full load and two active lanes at most 40%, both judged at SS. The
-design review estimated about 5% and about 31%. On the final netlists of top run 12 and tile run 11, in the testbench's
-marked windows, idle takes 13.1% and two lanes 37.5% of the workload's 48.53 mW at SS (Power ratios at SS, in the run
-records, and the Power summary). The margins are small because the standard cells leak about ten times as much at
-100 C as at 25 C, and leakage, 4.00 mW of the idle load's 6.36 mW, does not follow the load. At TT, for reference, the
-same windows give 5.9% and 32.3% of 56.09 mW.
+design review estimated about 5% and about 31%. On the final netlists of top run 16, in the testbench's marked
+windows, idle takes 13.2% and two lanes 37.6% of the workload's 48.84 mW at SS (the Power summary). The margins are
+small because the standard cells leak about ten times as much at 100 C as at 25 C, and leakage, 4.05 mW of the idle
+load's 6.45 mW, does not follow the load. At TT, for reference, the same windows give 6.0% and 32.4% of 56.43 mW.
 
 Clock tree
 ----------
@@ -662,9 +662,8 @@ With the 80.46 um tile this gives 375.84 x 245.16 um (1.53:1), the height rounde
 
 The band is sized by the macros and their wiring rather than by cell area. The plan estimated the top's cells at about
 2,600 um² at synthesis, about a tenth of the band's 25,100 um² outside the macros. The first synthesis gave 5,210 um²
-(top run 1), and in top run 12 (top_r12) the top's 44,801 placed cells take 6,824 um², about a quarter of the 26,000 um²
-that the built band leaves outside the SRAMs. Sign-off of top run 16 counts 7,002.7 um² of the top's cells and 31,706
-cells with buffers and ties aside, on a die of 92,141 um². A change of the tile's side changes the outline by four
+(top run 1). Sign-off of top run 16 counts 7,002.7 um² of the top's cells, about 27% of the 26,000 um² that the built
+band leaves outside the SRAMs, and 31,706 cells with buffers and ties aside, on a die of 92,141 um². A change of the tile's side changes the outline by four
 times the change in width and twice in height.
 
 Port budgets

@@ -7,9 +7,9 @@ step by step, and the plan was then fixed. The Architecture document is the fixe
 and R9 to R17 minor. A second review of the plan gave R18 to R22.
 
 The last column names the test or run that covers each finding, and every cover has been run. Bench runs are named by
-their ``test`` plusarg. All twelve bench entries pass in sign-off's bench check of top run 12 (sign-off run top_r12,
-commit ded8525) and of tile run 12 (commit 44c5140), with ``RF_ENTRIES`` 8, and sign-off's gate-level simulation passes
-in both runs.
+their ``test`` plusarg. All twelve bench entries pass in sign-off's bench check of top run 16 at both levels (``signoff run --release``,
+commit 5c133d1, whose tile is that of tile run 12), with ``RF_ENTRIES`` 8, and sign-off's gate-level simulation passes
+at both levels in that run.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +85,8 @@ in both runs.
      - The tile starts at 78 x 78 um and is sized from the first scan netlist. The top starts at 366 x 240 um.
      - The first synthesis (tile run 1: 27,797 cells and 3,006 flops, above the review's estimate), the outline set
        from the scan netlist (tile run 8) and then from the routed area (tile run 10), and the utilization script on
-       the routed 80.46 um tile: 58.2% in tile run 11 (``make checks`` in top run 12) and 58.3% in tile run 12
-       (sign-off). Sign-off's goals check passes on both outlines (Outline goals, in the run records), and again in
+       the routed 80.46 um tile: 58.2% in tile run 11, and 58.3% in tile run 12 as ``make checks`` measured it in
+       top run 16. Sign-off's goals check passes on both outlines (Outline goals, in the run records), and again in
        top run 16 (the tile's die 6,473.8 um² with a goal of 6,475 um², the top's 92,141 um² with a goal of
        92,150 um²).
    * - R9
@@ -95,7 +95,7 @@ in both runs.
      - minor
      - Configuration registers are gated by write enable and the sequencer's operation registers by issue. Each level
        is held to 92%.
-     - The gated-flop script at each level (``make checks`` in top run 12): 99.9% in the tile and 97.5% at the top.
+     - The gated-flop script at each level (``make checks`` in top run 16): 99.9% in the tile and 97.5% at the top.
    * - R10
      - A tile's own drop is about 0.2%, while the top, fed from bumps 50 um apart, drops about 2 to 2.5%. The
        plan's split of the 3% did not follow these figures.
@@ -178,7 +178,7 @@ in both runs.
        under Resets in the Interface.
      - ``test=reset_assert`` (in the entry ``test=resets,reset_assert,ring_reset_write,test_reset``), port latencies
        with ``rst_n`` falling 300 ps before an edge in mid-traffic, and ``make reset-sim``, in which no control output
-       is unknown after reset (134 core cycles judged in top run 12).
+       is unknown after reset (134 core cycles judged in top run 16).
    * - R22
      - A ring write is crossing when ``rst_n`` pulses low for less than a cycle. A node that only drops writes it sees
        crossing during a long reset could let this write land after the reset.

@@ -12,16 +12,18 @@ in the Architecture document.
 The views and figures below are those of top run 16, the release build, whose tile is that of tile run 12, unless a
 figure names another run. Every target of the block is met in that run, and both levels give SIGNOFF PASS under
 ``signoff run --release``, the tile with 28 checks and the top with 30, among them slack on all 42 items, DRC, LVS, IR
-drop, mutants and goals. The top's plain run in ``make signoff`` was left open by its record check alone, because the
-figures had moved from those recorded for top_r12, and the record was written again with ``--record`` before the
-release run.
+drop, mutants and goals. The top's plain run in ``make signoff`` at commit 5616933 was left open by its record check
+alone, because the figures had moved from those recorded for top_r12, and the record was written again with
+``--record``. ``make signoff`` ran again in the same build at commit 5c133d1, whose final stage and hand-off
+constraints read the SDC after the extracted parasitics, and both levels then gave SIGNOFF PASS in it and under
+``--release`` with the same figures.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases into ``build/handoff`` and reads each one
 back with the tool that would use it. A ``MANIFEST`` lists every file with its size, SHA-256 checksum and the commit
-it was built from. In top run 16 it wrote the 22 files below at commit 5616933, and every read-back passed.
+it was built from. In top run 16 it wrote the 22 files below at commit 5c133d1, and every read-back passed.
 
 .. list-table:: Hand-off views of top run 16
    :header-rows: 1
@@ -45,11 +47,11 @@ it was built from. In top run 16 it wrote the 22 files below at commit 5616933, 
    * - ``vbp_top_{SS,TT,FF}.spef``, ``vbp_tile_{SS,TT,FF}.spef``
      - Parasitics of one level each, the top's ending at the tile pins. ASAP7 has one set of extraction rules, so the
        three files of a level are the same
-     - 95,395,497 each and 36,639,798 each
+     - 95,395,499 each and 36,639,800 each
    * - ``vbp_top.func.sdc``, ``vbp_top.shift.sdc``
      - The top's constraints of each mode, standing alone: port budgets written as numbers against their reference
        registers and nothing sourced
-     - 165,452 and 163,612
+     - 194,087 and 183,346
    * - ``vbp_top.lef``
      - The top's abstract: signal pins, obstructions on M1 to M7 over the whole outline, and the VDD and VSS straps on
        M8 and M9 as supply pins (see Pins and Power)
@@ -97,8 +99,9 @@ of the tile's Liberty model, while the tile's views add the inside of the tiles.
      - ``vbp_top.gds``, once the SRAM's stream is merged
 
 Both timing uses read the SDC of the mode. Read with the top's netlist and SPEF in top run 16, the SDC alone gave the
-same worst slack as the flow's own session in each mode, as listed below. The hold figures are those of the flow's
-multi-corner session. Sign-off's hold figures, which are positive in both modes, are given under Timing.
+same worst slack as the flow's own session in each mode, as listed below. The flow's session times SS and FF together
+and resolves each port budget against one register for both corners, after reading the extracted parasitics, while
+sign-off resolves it at each corner alone; sign-off's figures are given under Timing.
 
 .. list-table:: SDC read back against the flow's session, top run 16
    :header-rows: 1
@@ -111,14 +114,14 @@ multi-corner session. Sign-off's hold figures, which are positive in both modes,
      - 31.97 ps
      - 31.97 ps
    * - ``func`` hold, FF
-     - −7.20 ps
-     - −7.20 ps
+     - 9.74 ps
+     - 9.74 ps
    * - ``shift`` setup, SS
      - 4,477.66 ps
      - 4,477.66 ps
    * - ``shift`` hold, FF
-     - −0.86 ps
-     - −0.86 ps
+     - 12.83 ps
+     - 12.83 ps
 
 The top's Liberty model times the tiles through the tile's, so it leaves out paths inside a tile. In ``shift``, OpenSTA
 with the kit's libraries passes no clock edge through a clock gate whose enable is held high, so the registers behind
@@ -141,7 +144,7 @@ Keep-out and blockages
 
 The block's layout reaches its outline on every side. Standard cells and the M1 and M2 rails of the band run to the
 west and east edges, the tiles abut the north and south edges, and the M8 and M9 straps span the whole outline. The M9
-straps run 0.009 um past the north and south edges in the stream, and the LEF clips them to the outline (top run 12).
+straps run 0.009 um past the north and south edges in the stream, and the LEF clips them to the outline (top run 16).
 The chip must therefore leave a ring 2 um wide around the outline free of its own cells and of its wires on M1 to M9,
 except for the wires that enter the block's signal pins. The 2 um is the keep-out that the block keeps around its own
 tiles and SRAMs, and twice the widest spacing rule of the technology LEF (1.0 um between wide M8 or M9 wires).
@@ -266,11 +269,14 @@ registers see the same clock arrival. The derivation is under Port budgets in th
      - 10 ns
      - ``ring_clk``
 
-In top run 12 the mean clock arrival was 477.2 ps after the ``clk`` pin at SS and 290.3 ps at FF, and 131.4 ps and
-76.8 ps after the ``ring_clk`` pin. In top run 16 the registers on ``clk`` port paths lie within 25.5 ps of the mean
-at SS, 19.1 ps at TT and 20.6 ps at FF (sign-off's port skew, against a limit of 58.8 ps). The hand-off SDC writes the
-reference with ``-reference_pin`` as one register whose clock arrives at the mean (``u_sample_in/entry_group[20]`` for
-``clk`` and ``u_ring/ring_out_data[0]`` for ``ring_clk`` in ``func``). The
+In top run 16 the mean clock arrival is 511.8 ps after the ``clk`` pin at SS, 384.1 ps at TT and 311.5 ps at FF, and
+128.8 ps, 94.3 ps and 75.1 ps after the ``ring_clk`` pin (sign-off's figures). The registers on ``clk`` port paths lie
+within 25.5 ps of the mean at SS, 19.1 ps at TT and 20.6 ps at FF (sign-off's port skew, against a limit of 58.8 ps).
+The hand-off SDC writes the reference with ``-reference_pin`` as one register whose clock arrives nearest the mean at SS
+and FF together, chosen on the extracted parasitics of both corners: in ``func``
+``u_arbiter/g_return[2].u_return/read_taken`` for ``clk`` and ``u_ring/write_data[2]`` for ``ring_clk``, and in
+``shift`` ``u_llr_out/read_pointer[18]`` and ``u_ring/write_request``. Sign-off chooses its reference at each corner on
+its own, so the two can name different registers; the worst slacks under Hand-off views show how close they come. The
 resets are bounded differently, by a maximum delay of one period from the pin and without a hold check, because they
 assert asynchronously and are released through a synchronizer.
 
@@ -417,7 +423,7 @@ The block has one supply pair, VDD and VSS, always on. Its supply pins are the M
 3.6 um on both layers. Below them the block's own M7 straps and macro grids carry the supply down to the rails, the
 tiles and the SRAMs, and the chip has no access to those.
 
-.. list-table:: Supply straps of vbp_top, top run 12
+.. list-table:: Supply straps of vbp_top, top run 16
    :header-rows: 1
    :widths: 10 18 12 14 26 20
 
@@ -479,9 +485,9 @@ level, wherever it lies, so it is an upper bound. VSS is the worse rail, and on 
 leaves the chip less.
 
 In sign-off's workload run of top run 16 (TT) the block draws 125.2 mW, with each SRAM taken at its Liberty view's
-power plus the specification's 2.0 mW, and the IR-drop analysis uses the same figures. In top run 12 (sign-off run
-top_r12), whose total was 124.9 mW, 9.2 mW was in the top's own cells, 44.3 mW in the eight tiles at 5.54 mW each and
-71.4 mW in the SRAMs. The power summary gives the standard-cell power of the workload, idle and two-lane loads at SS and
+power plus the specification's 2.0 mW, and the IR-drop analysis uses the same figures: 9.5 mW in the top's own
+cells, 44.3 mW in the eight tiles at 5.54 mW each and 71.4 mW in the SRAMs (39.4 mW from the Liberty view and
+32.0 mW added). The power summary gives the standard-cell power of the workload, idle and two-lane loads at SS and
 TT, with the SRAM figures marked as estimates. ``make handoff`` does not copy that summary into the views.
 
 Test
@@ -490,10 +496,10 @@ Test
 Scan is full. The block has 16 chains from ``scan_in`` to ``scan_out``, built per clock domain and stitched after
 placement. Chain 0 holds the ring node's flops on ``ring_clk``, and chains 1 to 15 are on ``clk`` and thread the 32
 chains of the tiles with the top's own flops. The ports of chains 0 to 7 are on the west edge and those of chains 8 to
-15 on the east. The lengths below are those of ``reports/scan_chains.txt`` in the top's build (top run 12), counted in
+15 on the east. The lengths below are those of ``reports/scan_chains.txt`` in the top's build (top run 16), counted in
 flops, lockup latches aside.
 
-.. list-table:: Scan chains of vbp_top, top run 12
+.. list-table:: Scan chains of vbp_top, top run 16
    :header-rows: 1
    :widths: 12 12 46 14 16
 
@@ -546,14 +552,14 @@ figure that involves the SRAMs is an estimate.
 - Sign-off takes each SRAM at its Liberty view's power plus the specification's 2.0 mW, and so do the block's
   125.2 mW and the IR drop under Power. The power summary lists the SRAMs both ways and leaves them out of the power
   ratios.
-- The 16 SRAM cells of ``vbp_top.gds`` are empty. Sign-off's DRC and LVS (top_r12) took them as their LEF pins, so the
-  inside of an SRAM is first checked at the chip, once the SRAM's stream is merged.
+- The 16 SRAM cells of ``vbp_top.gds`` are empty. Sign-off's DRC and LVS (top run 16) took them as their LEF pins, so
+  the inside of an SRAM is first checked at the chip, once the SRAM's stream is merged.
 
-In top run 16 sign-off's DRC found all 258 rules clean at both levels, and the top's LVS was clean. As recorded for
-top_r12, these layout checks cover less than a full deck, in these ways:
+In top run 16 sign-off's DRC found all 258 rules clean at both levels, and the top's LVS was clean. As sign-off's
+release run of the top notes, these layout checks cover less than a full deck, in these ways:
 
-- DRC ran its 258 rules on 190 of the die's 950 windows, drawn by sign-off, and did not judge the 239,056 markers in
-  the 19 rules that stock blocks break as well.
+- DRC ran its 258 rules on 190 of the die's 950 windows, drawn by sign-off, and did not judge the 242,005 markers in
+  the 20 rules that stock blocks break as well.
 - ASAP7 has no LVS deck. The stream's metal and vias were traced to the cells' pins with no device extracted, and the
   tiles were traced to their pins without their inside, which the tile's own sign-off covers.
 - The kit has no antenna rules, so antennas are not checked at either level.

@@ -289,7 +289,8 @@ record says otherwise. Each run has a record in this folder.
      - 0
      - 64,316 (70%, after the clock tree)
    * - top-r16
-     - 834f539 through the threshold-voltage ECO (clean run, both levels), then 5616933 (timing ECO)
+     - 834f539 through the threshold-voltage ECO (clean run, both levels), then 5616933 (timing ECO), then 5c133d1
+       (final stage and sign-off again, constraints read after the parasitics)
      - vbp_top
      - sign-off and release (SIGNOFF PASS under --release)
      - +32.0

@@ -114,6 +114,70 @@ The release runs (``signoff run --release``, out folders ``build/signoff/release
 Sign-off's mutants check passes with the same two survivors as before (lane control line 155 and address generation
 line 322), whose argument is in the bench checks record.
 
+The build's 34 stage logs (18 of the top, 16 of the tile, synthesis to the stream) hold no STA-1648 or STA-1650
+warning, against 90 in top run 12's final stage, so the flow's parasitics reach every net (``flow/names.tcl``).
+
 A first ``--record`` run, started beside ``make signoff``'s own sign-off and ``make handoff``, was stopped by the
 kernel's out-of-memory killer partway through. It was started again alone.
 
+Final stage and sign-off again at commit 5c133d1
+------------------------------------------------
+
+The top's SDC resolves each port budget against the register nearest the mean clock arrival (``at_mean_arrival``)
+at the moment it is read. The final stage (``flow/final.tcl``) and the writer of the hand-off constraints
+(``flow/handoff_sdc.tcl``) read the SDC before the extracted parasitics, so the choice was made without wire delay and
+fell on lockup latches: ``scan_lockup_25`` in ``func`` and ``scan_lockup_12`` in ``shift``. Measured afterwards in a
+session of one corner on the hand-off views, the clock of ``scan_lockup_25`` arrives at 481.9 ps at SS against the
+mean of 511.5 ps, and at 288.6 ps at FF against 311.3 ps (midway between early and late). Every port budget of the
+flow's final report and of the hand-off SDC therefore counted from a clock 23 to 30 ps early. The final report gave
+hold -7.2 ps at FF from ``sin_tdata[35]`` into ``u_sample_in/entry_data[35]``. Sign-off, which reads the parasitics
+first and chooses its reference at each corner, gave +9.7 ps. The threshold-voltage and timing ECOs already read the
+parasitics first, so the closure did not rest on the early reference.
+
+Both scripts now read the constraints after the extracted parasitics (commit 5c133d1). ``make -j2 signoff`` then ran
+again in the same build. The stamps reran the final stage of both levels and the tile's views, and nothing else. The
+final databases, DEFs, netlists and parasitics came out byte for byte as before, the parasitics apart from their date
+line and the streams apart from their time stamps, and the tile's abstract and timing views byte for byte. The top's
+final report now gives setup +32.0 ps at SS and hold +9.7 ps at FF, on the path of sign-off's worst hold
+(``u_arbiter/g_slot[7].data_q[15]`` to ``u_arbiter/g_skid[1].g_lane[7].data_q[15]``). The tile's reports did not
+change.
+
+Both levels gave SIGNOFF PASS in that ``make signoff``: the tile with 28 checks and the top with 30, the top's record
+now matching. Under ``--release`` both passed again (28 and 30 checks). Every project script passed with the figures
+above: flat timing func setup +28.7 ps and hold +6.7 ps, flat clock skew 74.6 ps at SS and 67.3 ps at FF, power ratios
+13.2% and 37.6%, scan shift through every chain of both levels, ``make checks``, the reset simulation and the
+latencies.
+
+``make handoff`` from the same build wrote the 22 views again at 5c133d1, and each was read back by its tool. The
+constraints now count from ``u_arbiter/g_return[2].u_return/read_taken`` (``func``) and
+``u_llr_out/read_pointer[18]`` (``shift``) for ``clk``, and read back with the netlist and parasitics they give:
+
+.. list-table:: Hand-off constraints read back, before and after the fix
+   :header-rows: 1
+
+   * - Check
+     - 5616933
+     - 5c133d1
+     - Sign-off
+   * - ``func`` setup, SS
+     - +31.97 ps
+     - +31.97 ps
+     - +32.0 ps
+   * - ``func`` hold, FF
+     - -7.20 ps
+     - +9.74 ps
+     - +9.7 ps
+   * - ``shift`` setup, SS
+     - +4,477.66 ps
+     - +4,477.66 ps
+     - +4,477.7 ps
+   * - ``shift`` hold, FF
+     - -0.86 ps
+     - +12.83 ps
+     - +9.7 ps
+
+Each equals the flow's own session, and the ``func`` figures its final report, within 0.04 ps. The constraint files
+grew to 194,087 and 183,346 bytes with the longer reference name; the other views kept their sizes, and the parasitics
+grew by the two characters of their new date line. ``make timing-faults``, ``make pin-table-faults``,
+``make handoff-faults``, ``make power-faults``, ``make power-doc-faults`` and ``make check-faults`` then ran on this
+build, and each script failed on its bad input as it should.

@@ -10,11 +10,13 @@ a 16-bank sample memory of `fakeram7_256x32` SRAMs with its conflict arbiter and
 ![vbp_tile routed in top run 16's build (as tile run 12), cells coloured by unit](runs/tile-r16-route.png)
 
 The RTL is frozen at commit d439dd4, the last functional change. `make signoff` takes both levels to GDS and runs the
-sign-off and the project's own scripts. Release 1.0 is top run 16 (runs/top-r16), a `make signoff` from a clean
-checkout and an empty build folder, started at commit 834f539 and continued in the same build at commit 5616933, which
-adds the timing ECO stage. The stamps reran every stage whose inputs that commit changed. Both levels give SIGNOFF PASS under `signoff run --release`, in both modes (`func`,
-`shift`) at every corner, with DRC, LVS and static IR drop. Flat timing through both levels and the clock tree through
-both levels meet their limits, every target below is met, and `signoff/pending` is empty.
+sign-off and the project's own scripts. Release 1.0 is top run 16 (runs/top-r16), a `make signoff` from a clean checkout
+and an empty build folder, started at commit 834f539 and continued in the same build at commit 5616933, which adds the
+timing ECO stage, and at commit 5c133d1, whose final stage and hand-off constraints read the SDC after the extracted
+parasitics. The stamps reran every stage whose inputs a commit changed, and at 5c133d1 the final databases came out byte
+for byte as before. Both levels give SIGNOFF PASS in `make signoff` and under `signoff run --release`, in both modes
+(`func`, `shift`) at every corner, with DRC, LVS and static IR drop. Flat timing through both levels and the clock tree
+through both levels meet their limits, every target below is met, and `signoff/pending` is empty.
 
 The clock trees were rebuilt at their cause. Inside the tile, delay buffers whose whole subtree is late are taken out
 and early clock gates are padded (`flow/clock_trim.tcl`). At the top, late delay buffers and leaf pads come out, the
@@ -27,7 +29,8 @@ changed.
 
 ## Targets
 
-Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless the row says otherwise.
+Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless the row says otherwise. Each figure
+of top run 16 below came out the same when `make signoff` ran again in the same build at commit 5c133d1.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -45,18 +48,18 @@ Figures are at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless
 | Static IR drop | 3% per rail, shared in the limits as 0.5% for the tile and 2.5% for the top | tile: 0.15% on VDD and 0.23% on VSS; top: 1.25% on VDD and 1.29% on VSS, fed at the modeled bumps (sign-off's `ir` check) | runs/top-r16 | 5616933 |
 | Idle and two-lane power | 15% and 40% of full load | idle 13.2% and two lanes 37.6% of the workload's standard-cell power (48.84 mW), in windows between the testbench's `POWER MARK` lines, on the final netlists with their parasitics at SS (`make power-ratios`; SRAM power, an estimate, is left out, and the power summary gives TT for reference) | runs/top-r16 | 5616933 |
 | Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops; top: 16 chains of 45 to 2,065 flops through the tiles; shift passes through every chain of both final netlists and fails on a copy with two SI connections swapped (`make scan-shift top-scan-shift`) | runs/top-r16 | 5616933 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks), under `--release` too; top: SIGNOFF PASS under `--release` (30 checks), once the record of sign-off was written again from this build; in `make signoff` it passed every check but that record | runs/top-r16 | 5616933 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks), under `--release` too; top: SIGNOFF PASS (30 checks) in `make signoff` and under `--release`, once the record of sign-off was written again from this build (at 5616933 its plain run passed every check but that record) | runs/top-r16 | 5616933, 5c133d1 |
 
 ## Release 1.0
 
-Release 1.0 is the build of commit 5616933, top run 16: a clean `make signoff` (runs/top-r16), then `signoff run
---release` at both levels and `make handoff` from the same build. The record of sign-off (runs/signoff.csv) was
-written again from that build in a run of its own.
+Release 1.0 is the build of top run 16 at commit 5c133d1: a clean `make signoff` (runs/top-r16), continued in the
+same build at 5616933 and at 5c133d1, then `signoff run --release` at both levels and `make handoff` from the same
+build. The record of sign-off (runs/signoff.csv) was written again from that build at 5616933 in a run of its own.
 
-| Level | `signoff run` | `signoff run --release` |
+| Level | `signoff run` in `make signoff` | `signoff run --release` |
 |---|---|---|
 | `vbp_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| `vbp_top` | SIGNOFF OPEN, 29 checks passed, the record open until written again | SIGNOFF PASS, 30 checks |
+| `vbp_top` | SIGNOFF PASS, 30 checks (at 5616933: SIGNOFF OPEN on its record alone, until the record was written again) | SIGNOFF PASS, 30 checks |
 
 Open items: none. `signoff/pending` is empty, and every target of the table above is met in top run 16.
 
@@ -69,20 +72,21 @@ them with their SHA-256 checksums and commit in `MANIFEST` (none of them is comm
 | Tile layout | `vbp_tile.gds` | 33,748,506 |
 | Netlists, without and with supply pins | `vbp_top.v`, `vbp_top.pg.v` | 9,332,920 and 10,726,282 |
 | | `vbp_tile.v`, `vbp_tile.pg.v` | 4,070,872 and 4,842,574 |
-| Parasitics, one a corner (SS, TT, FF) | `vbp_top_*.spef` | 95,395,497 each |
-| | `vbp_tile_*.spef` | 36,639,798 each |
+| Parasitics, one a corner (SS, TT, FF) | `vbp_top_*.spef` | 95,395,499 each |
+| | `vbp_tile_*.spef` | 36,639,800 each |
 | Abstracts | `vbp_top.lef`, `vbp_tile.lef` | 77,882 and 33,303 |
 | Timing models (SS, TT, FF) | `vbp_top_*.lib` | 328,443, 327,873 and 327,654 |
 | | `vbp_tile_*.lib` | 155,848, 155,612 and 155,477 |
-| Constraints, standing alone | `vbp_top.func.sdc`, `vbp_top.shift.sdc` | 165,452 and 163,612 |
+| Constraints, standing alone | `vbp_top.func.sdc`, `vbp_top.shift.sdc` | 194,087 and 183,346 |
 
-Read back by OpenSTA with the netlists and parasitics, the constraints give the flow's own worst figures to within
-0.03 ps (func setup +31.97 ps at SS, hold -7.20 ps at FF, shift hold -0.86 ps at FF). Those hold figures are the
-flow's, which times both corners in one session and reads the port budgets against another register than sign-off
-does. Sign-off, one corner at a time, gives +9.7 ps at FF in both modes. KLayout counts 8 instances of `vbp_tile`
-and 16 of `fakeram7_256x32` in the top cell. The integration notes give the pins, the supply connection, the clock's
-insertion and skew, the port budgets, resets and scan (Integration, in `doc/`), and the power summary is
-`doc/power.rst`.
+Read back by OpenSTA with the netlists and parasitics, the constraints give the flow's own worst figures to within 0.04
+ps (func setup +31.97 ps at SS and hold +9.74 ps at FF, shift setup +4,477.66 ps and hold +12.83 ps). The flow resolves
+each port budget against one register for SS and FF together, on the extracted parasitics; sign-off, one corner at a
+time, gives setup +32.0 ps and hold +9.7 ps at FF in both modes. At 5616933 the final stage and the hand-off read the
+SDC before the parasitics, and its budgets counted from a lockup latch 23 to 30 ps early, which gave hold -7.20 ps at FF
+(runs/top-r16). KLayout counts 8 instances of `vbp_tile` and 16 of `fakeram7_256x32` in the top cell. The integration
+notes give the pins, the supply connection, the clock's insertion and skew, the port budgets, resets and scan
+(Integration, in `doc/`), and the power summary is `doc/power.rst`.
 
 ## Layout of the repository
 
@@ -126,9 +130,9 @@ the scan shift through every chain at both levels (`scan-shift`, `top-scan-shift
 modes (`flat-timing`), insertion delay and skew from the `clk` port to every flop and SRAM clock pin (`clock-tree`), the
 power ratios of the idle, two_lane and workload runs on the final netlists at SS (`power-ratios`, with `POWER_CORNER=TT` for the typical corner), the checks of gated flops,
 SLVT share, channels and tile utilization (`checks`), the reset simulation and the latencies (`latency`). It takes
-several hours. The project's scripts are shown to fail on a bad input by `make check-faults` (on top run 16's build)
-and `make timing-faults` (on the final inputs of tile run 11 and top run 8), `make power-faults` (on top run 12's final netlists) and `make pin-table-faults` (on top run 12's abstract with `rst_n`
-moved off the edge).
+several hours. The project's scripts are shown to fail on a bad input by `make check-faults`, `make timing-faults`,
+`make power-faults`, `make power-doc-faults`, `make handoff-faults` and `make pin-table-faults` (the abstract with
+`rst_n` moved off the edge), all on top run 16's build at commit 5c133d1.
 
 Other targets: the stages of each level (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
 `tile-views`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`), `make pictures`, `make handoff` (the views for chip integration in build/handoff, each read back by its tool), `make pin-table` (the table of the top's pins in the integration notes, written from the top's abstract), `make power-doc` (doc/power.rst from the reports of `power-ratios` at SS and at TT for reference, both on one simulation of each run, with `POWER_FINAL` naming the folder of the final netlists and parasitics, `POWER_RUN` their run and `POWER_COMMIT` their commit; `make power-doc-faults` shows its generator failing on a cut-off log, a missing report section, groups that miss the totals, a TT log that read other activity and a judged log at TT), `make cases`
