@@ -616,9 +616,10 @@ def case_modes():
     case.unit_in_registers()
     case.read_memory(0x000, 4092)
 
-    # modulo, every length class
+    # modulo, every length class, and lengths above 256 whose reductions carry into bit 8
     for order in (INTERLEAVED, BLOCKED):
-        for length, offset in ((0, 0), (1, 0), (7, 5), (100, 99), (4097, 4095), (8191, 3)):
+        for length, offset in ((0, 0), (1, 0), (7, 5), (100, 99), (300, 299), (1000, 17), (2731, 2000), (4097, 4095),
+                               (8191, 3)):
             case.configure(REG_MOD_LENGTH, length)
             case.configure(REG_MOD_OFFSET, offset)
             for stride, count in ((1, 3), (3, 2), (200, 1)):

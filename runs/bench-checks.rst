@@ -111,3 +111,71 @@ input sequence. Both stay listed.
   values from 128 on, and only the position left after the last step, which nothing reads.
 
 This argument was made by reading the RTL and was not proved by a tool.
+
+Another draw of mutants
+-----------------------
+
+On top run 16's build at commit 5c133d1, sign-off's mutants check ran once more at each level with ``--seed 1``
+(``signoff run --only mutants --seed 1``), which draws other mutants than the default run. The top passed (2 of 2
+items). The tile failed: 25 of 30 mutants of the ``all`` class were caught, 83.3% against the bar of 85%::
+
+    FAIL  mutants      1 of 2 items passed, 151 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivor 0 (all): rtl/vbp_lane_ctrl.sv:296: u_lane_ctrl.read_pointer[2] inverted in 'write_pointer == read_pointer', in the logic of u_lane_ctrl.queue_empty
+            note: survivor 9 (all): rtl/vbp_demap.sv:286: '~queue_empty | current_valid' inverted, in the logic of u_demap.busy
+            note: survivor 18 (all): rtl/vbp_agu.sv:38: bit 8 of 'value - {1'b0, modulus}' stuck at 0 in 'value = value - {1'b0, modulus};', in the logic of u_agu.reduced_a
+            note: survivor 26 (all): rtl/vbp_tile.sv:63: test_mode stuck at 0 as the condition of 'test_mode ? ~rst_n : ~reset_n_q', in the logic of u_agu.reset
+            note: survivor 29 (all): rtl/vbp_tile.sv:69: busy stuck at 1 in 'lane_enable | busy', in the logic of lane_enable_q
+            note: survivor 102 (control): rtl/vbp_agu.sv:263: u_agu.reset stuck at 0 as the condition of 'setup_cycle <= '0;', in the logic of u_agu.setup_cycle
+
+The top's draw left these survivors::
+
+            note: survivor 3 (all): rtl/vbp_clock_gate.sv:8: u_arbiter.g_return[0].u_return.u_bank_gate.test_enable inverted at pin SE of u_tile3.u_demap.u_m2_gate.u_icg
+            note: survivor 21 (all): rtl/vbp_clock_gate.sv:8: u_arbiter.g_return[0].u_return.u_bank_gate.test_enable inverted at pin SE of u_tile1.u_agu.u_start_gate.u_icg
+            note: survivor 92 (control): rtl/vbp_demap.sv:286: u_tile4.u_demap.llr_valid stuck at 1 in '~queue_empty | current_valid | m1_valid | m2_valid | llr_valid', in the logic of u_tile4.u_demap.busy
+            note: survivor 94 (control): rtl/vbp_agu.sv:283: u_tile4.u_agu.setup_cycle[5] stuck at 1 as the condition of 'offset_product_q <= offset_product;', in the logic of u_tile4.u_agu.offset_product_q
+
+The default draw, which sign-off judges, passes at both levels, so this is not a sign-off item, but it shows where
+the bench is weak. From reading the RTL, not proved by a tool:
+
+- Survivors 3, 21, 29 and 92 only hold a clock gate open. Holding a gate open changes power and no port, so no
+  test at the block's ports can catch them; the bench does not measure power.
+- Survivors 0 and 9 change a tile's ``busy``, which keeps the tile's clock gate open while it holds work. Where they
+  drop ``busy`` while work is pending, the gate closes only if the lane enable and the step on the bus are low as
+  well. No test yet holds a lane out of the mask while its returns are still in flight at those moments, so it is
+  open whether they can reach a port.
+- Survivor 18 changes the modulo reduction only where the difference has bit 8 set, that is with a modulo length
+  above 256 whose reduction of the block start carries into bit 8. The modulo cases of ``test=modes`` had no length
+  between 100 and 4,096 (4,097 and 8,191 are beyond the range). They now also run lengths 300, 1,000 and 2,731
+  (``model/gen_cases.py``), and with them the same draw catches survivor 18: the tile's ``--seed 1`` mutants check
+  passes with 26 of 30 caught (86.7%), four survivors left. The default draws still pass at both levels with those
+  cases (below).
+- Survivor 26 matters only with ``test_mode`` high. It then takes the tile's reset from the register behind
+  ``rst_n`` instead of ``rst_n`` itself, one cycle later at each edge. The bench run ``test_reset`` resets the core in
+  test mode for 8 and 6 cycles and then writes and reads registers, which a shift of one cycle does not disturb. A
+  test that uses a tile in the first cycle after ``rst_n`` rises in test mode could show it.
+- Survivor 102 (control class) leaves the address generator's 12-stage set-up shift register uncleared by reset. A
+  core reset lasts at least 16 cycles, in which the register shifts empty, so this looks unreachable at the ports.
+  Survivor 94 (control class) loads the offset product in every cycle instead of the sixth of the set-up. It has
+  not been analysed.
+
+The tile's default draw
+-----------------------
+
+The tile's own mutants check, in the default draw that sign-off judges, passes with 27 of 30 ``all`` mutants caught
+(90%, bar 85%) and 16 of 20 ``control`` mutants (80%, bar 70%), in the release run of top run 16. Its survivors were
+not listed before::
+
+    survivor 6 (all): rtl/vbp_lane_ctrl.sv:296: u_lane_ctrl.read_pointer[0] stuck at 1 in 'write_pointer == read_pointer', in the logic of u_lane_ctrl.queue_empty
+    survivor 10 (all): rtl/vbp_agu.sv:80: u_agu.start_wraps stuck at 0 as the condition of 'start_wraps ? 9'd0 : {6'd0, lane_offset} + 9'd1', in the logic of u_agu.next_block_index
+    survivor 16 (all): rtl/vbp_demap.sv:286: u_demap.busy stuck at 1
+    survivor 90 (control): rtl/vbp_lane_ctrl.sv:182: u_lane_ctrl.queue_empty stuck at 0 in '~queue_empty', in the logic of u_lane_ctrl.busy
+    survivor 97 (control): rtl/vbp_agu.sv:289: u_agu.reset stuck at 0 in 'address_advance | setup_busy | reset', in the logic of u_agu.u_running_gate.enable
+    survivor 106 (control): rtl/vbp_lane_ctrl.sv:153: 'op_code != WAIT' stuck at 1, in the logic of u_lane_ctrl.participates
+    survivor 108 (control): rtl/vbp_lane_ctrl.sv:182: 'decode_valid | address_valid | req_valid' stuck at 1, in the logic of u_lane_ctrl.busy
+
+Survivors 16, 90 and 108 hold a tile's ``busy`` high, and 6 changes the queue's empty flag, which feeds only
+``busy``: they keep the tile's clock gate open, which changes power and no port. Survivor 97 opens the address
+generator's running gate under reset as well, which no port sees either. Survivors 10 and 106 have not been
+analysed; 10 changes the block index that follows a wrapped block start, the same register as the top's survivor
+30. These were read from the RTL and not proved by a tool, and all stay listed.
