@@ -559,7 +559,10 @@ In top run 16 sign-off's DRC found all 258 rules clean at both levels, and the t
 release run of the top notes, these layout checks cover less than a full deck, in these ways:
 
 - DRC ran its 258 rules on 190 of the die's 950 windows, drawn by sign-off, and did not judge the 242,005 markers in
-  the 20 rules that stock blocks break as well.
+  the 20 rules that stock blocks break as well. Seven more draws (``--seed`` 1 to 7) were clean as well. Together
+  the eight reached at least 435 windows, 336 of the 502 that do not lie wholly inside a tile. The tile's four
+  draws reached at least 58 of its 81 windows (Review draws, in the record of top run 16). The rest has not been
+  checked.
 - ASAP7 has no LVS deck. The stream's metal and vias were traced to the cells' pins with no device extracted, and the
   tiles were traced to their pins without their inside, which the tile's own sign-off covers.
 - The kit has no antenna rules, so antennas are not checked at either level.

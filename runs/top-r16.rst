@@ -181,3 +181,21 @@ grew to 194,087 and 183,346 bytes with the longer reference name; the other view
 grew by the two characters of their new date line. ``make timing-faults``, ``make pin-table-faults``,
 ``make handoff-faults``, ``make power-faults``, ``make power-doc-faults`` and ``make check-faults`` then ran on this
 build, and each script failed on its bad input as it should.
+
+Review draws
+------------
+
+Sign-off's DRC checks a sample of each die's 10 um windows, and its mutants check a sample of mutants; ``--seed``
+draws others. On the build at 5c133d1, DRC ran with seeds 1 to 7 at the top and 1 to 3 at the tile
+(``signoff run --only drc --seed N``), and mutants with seed 1 at both levels.
+
+- DRC passed in every draw: 258 rules clean at both levels, the top with 233,769 to 240,474 markers in the 18 to 20
+  rules that stock blocks break as well, the tile with 9,036 to 9,524 markers in 13 or 14 such rules.
+- With the release run's draw, the top's eight draws reached at least 435 of its 950 windows (``scripts/drc_windows.py``,
+  which tells windows apart by their clips' positions, so the count is a lower bound). 99 of them lie wholly inside
+  a tile and 336 outside; 502 of the 950 windows are not wholly inside a tile. The tile's four draws reached at
+  least 58 of its 81 windows. The rest of both dies has not been checked.
+- The top's mutants passed with seed 1. The tile's failed: 25 of 30 ``all`` mutants caught, 83.3% against the bar of
+  85%. The survivors and what is known of them are in the bench checks record (Another draw of mutants), and the
+  modulo cases added after the release bring that draw to 26 of 30 (86.7%). The default draw, which sign-off judges,
+  passes at both levels.
