@@ -199,3 +199,8 @@ draws others. On the build at 5c133d1, DRC ran with seeds 1 to 7 at the top and 
   85%. The survivors and what is known of them are in the bench checks record (Another draw of mutants), and the
   modulo cases added after the release bring that draw to 26 of 30 (86.7%). The default draw, which sign-off judges,
   passes at both levels.
+
+With the modulo cases of commit c914b5e, ``signoff run --release`` ran again at both levels on the same build at
+7918fcf (out folders ``release2_top`` and ``release2_tile``): SIGNOFF PASS, 30 checks at the top and 28 at the
+tile, with every figure as before. A first top run, started beside the tile's and a CI run, lost a router of its
+routing check to the kernel's out-of-memory killer (exit -9) and failed; it passed when run again alone.

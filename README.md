@@ -65,10 +65,11 @@ Open items: none in sign-off. `signoff/pending` is empty, and every target of th
 Weaknesses that stay open:
 
 - Mutants: the default draw passes at both levels, with two survivors at the top and three in the tile's `all` class,
-  argued from the RTL and not proved. Another draw (`--seed 1`) failed the tile's bar on the release's bench: 25 of
-  30 caught, 83.3% against 85%. After the release, modulo cases with lengths above 256 caught one of its survivors
-  and the draw passes with 26 of 30. Of the four left, one only holds the tile's clock gate open, one shifts the
-  tile's reset by a cycle in test mode, and two change the `busy` flags that keep the gate open while work is
+  argued from the RTL and not proved. Another draw (`--seed 1`) failed the tile's bar on the release's bench: 25 of 30
+  caught, 83.3% against 85%. After the release, modulo cases with lengths above 256 caught one of its survivors and the
+  draw passes with 26 of 30; with those cases both levels give SIGNOFF PASS under `--release` again, at 7918fcf on the
+  release build (runs/top-r16, Review draws). Of the four left, one only holds the tile's clock gate open, one shifts
+  the tile's reset by a cycle in test mode, and two change the `busy` flags that keep the gate open while work is
   pending; no test catches them (runs/bench-checks, Another draw of mutants and The tile's default draw).
 - DRC covers the windows that sign-off draws. Eight draws at the top reached at least 435 of 950 windows, and four
   at the tile at least 58 of 81, all clean. ASAP7 has no LVS device deck and no antenna rules.
