@@ -176,6 +176,10 @@ not listed before::
 
 Survivors 16, 90 and 108 hold a tile's ``busy`` high, and 6 changes the queue's empty flag, which feeds only
 ``busy``: they keep the tile's clock gate open, which changes power and no port. Survivor 97 opens the address
-generator's running gate under reset as well, which no port sees either. Survivors 10 and 106 have not been
-analysed; 10 changes the block index that follows a wrapped block start, the same register as the top's survivor
-30. These were read from the RTL and not proved by a tool, and all stay listed.
+generator's running gate under reset as well, which no port sees either. Survivor 10 acts only in blocked order
+when a lane's first element is the last of its block (``lane_offset`` equal to the step count, so a count of at most
+7). The lane then wraps in its first step, and the block index that follows is the count plus one instead of 0. It
+counts up from there and never equals the count again, as the original never reaches it in the count steps that
+remain, so no later step wraps in either and the positions agree; the index is nine bits wide and stays under 16.
+Survivor 106 lets a lane take part in a ``WAIT`` and has not been analysed. These were read from the RTL and not
+proved by a tool, and all stay listed.
