@@ -40,9 +40,9 @@
       "+test=idle",
       "+test=two_lane",
       "+test=conflicts,lane_replay,blocked_long",
-      "+test=modes,modulo_lengths",
+      "+test=modes,modulo_lengths,ring_gap,ring_core_reset",
       "+test=demap,qam_points,blocked_demap",
-      "+test=arith,round_sticky",
+      "+test=arith,round_sticky,ring_slow_reset",
       "+test=sample",
       "+test=resets,reset_assert,ring_reset_write,test_reset",
       "+test=masks,empty_mask,llr_partial",

@@ -65,6 +65,7 @@ module vbp_tb;
   string   test_name = "";
   int      seed = 1;
   real     period_ns = 1.176;
+  real     ring_half_ns = 5.0;
   int      errors = 0;
   string   first_error = "";
   longint  cycle = 0;
@@ -141,7 +142,7 @@ module vbp_tb;
 
   initial begin
     #3.137;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(ring_half_ns) ring_clk = ~ring_clk;
   end
 
   initial begin
@@ -1236,8 +1237,8 @@ module vbp_tb;
     check_drained("llr_partial");
   endtask
 
-  // the observed shift: (0x4000 + j0x1000) times 0.5 rounded by ROUND_SHIFT2
-  task automatic show_shift2(int shift);
+  // the observed shift: (0x4000 + j0x1000) times 0.5 rounded by ROUND_SHIFT0 to ROUND_SHIFT3
+  task automatic show_shift(int select, int shift);
     operation_t op;
     op = operation(OP_DEMAP);
     op.mask = 8'h01;
@@ -1245,9 +1246,13 @@ module vbp_tb;
     op.count = 9'd0;
     op.rb = 5'd7;
     op.flags = 4'b1001;
-    op.shift = 2'd2;
+    op.shift = 2'(select);
     push_symbol({round16(longint'(1) << 28, shift), round16(longint'(1) << 26, shift)});
     send(op);
+  endtask
+
+  task automatic show_shift2(int shift);
+    show_shift(2, shift);
   endtask
 
   // a ROUND_SHIFT2 write crossing into the core when rst_n falls
@@ -1306,6 +1311,267 @@ module vbp_tb;
     end
     watch_outputs = 1'b0;
     check_drained("ring_reset_write");
+  endtask
+
+  // unit word at 0x300 and in r7 of every lane, for show_shift
+  task automatic shift_probe_setup();
+    logic [31:0] words[$];
+    directed_setup();
+    words.push_back(32'h4000_1000);
+    write_memory(12'h300, words);
+    for (int l = 0; l < 8; l++) staged_registers[l][7] = UNIT_WORD;
+    load_registers(7, 1);
+    wait_idle();
+  endtask
+
+  // one entry per ring_clk cycle, bit 16 the valid; seen gets what the node sent one cycle later
+  task automatic ring_burst(logic [16:0] sent[$], ref logic [16:0] seen[$]);
+    seen.delete();
+    ring_active = 1'b1;
+    ring_tick();
+    for (int i = 0; i <= sent.size(); i++) begin
+      ring_in_valid <= i < sent.size() ? sent[i][16] : 1'b0;
+      ring_in_data <= i < sent.size() ? sent[i][15:0] : 16'h0000;
+      ring_tick();
+      if (i >= 1) seen.push_back({ring_sampled_valid, ring_sampled_data});
+    end
+    ring_active = 1'b0;
+  endtask
+
+  // frames broken by idle cycles, followed by words that would read as a write of ROUND_SHIFT0
+  task automatic run_ring_gap();
+    logic [16:0] sent[$];
+    logic [16:0] want[$];
+    logic [16:0] seen[$];
+    logic [3:0][15:0] out;
+    logic [31:0] status;
+    bit complete;
+    string name;
+    int value;
+    shift_probe_setup();
+    show_shift(0, 15);
+    wait_idle();
+
+    for (int variant = 0; variant < 3; variant++) begin
+      case (variant)
+        0: begin
+          name = "one idle cycle inside a frame";
+          sent = '{17'h1_0700, 17'h1_1234, 17'h0_0000, 17'h1_0040, 17'h1_0100, 17'h1_0900, 17'h1_0003, 17'h1_AAAA,
+                   17'h1_5555, 17'h0_0000};
+          want = '{17'h1_0600, 17'h1_1234, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000,
+                   17'h0_0000, 17'h0_0000};
+        end
+        1: begin
+          name = "four idle cycles inside a frame";
+          sent = '{17'h1_0700, 17'h1_1234, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h1_0040, 17'h1_0100,
+                   17'h1_0900, 17'h1_0003, 17'h1_AAAA, 17'h1_5555, 17'h0_0000};
+          want = '{17'h1_0600, 17'h1_1234, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000,
+                   17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000};
+        end
+        default: begin
+          name = "idle cycle after the header";
+          sent = '{17'h1_0700, 17'h0_0000, 17'h1_0040, 17'h1_0100, 17'h1_0000, 17'h1_0900, 17'h1_0005, 17'h1_AAAA,
+                   17'h1_5555, 17'h0_0000};
+          want = '{17'h1_0600, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000, 17'h0_0000,
+                   17'h0_0000, 17'h0_0000};
+        end
+      endcase
+
+      // words after the gap are dropped up to the next idle cycle, not forwarded
+      ring_wait_ready(1'b1);
+      ring_burst(sent, seen);
+      foreach (sent[i])
+        if (seen[i][16] !== want[i][16] || (want[i][16] && seen[i][15:0] !== want[i][15:0]))
+          fail($sformatf("ring_gap, %s: cycle %0d sent %s, node sent %s, want %s", name, i + 1,
+                         sent[i][16] ? $sformatf("%h", sent[i][15:0]) : "idle",
+                         seen[i][16] ? $sformatf("%h", seen[i][15:0]) : "nothing",
+                         want[i][16] ? $sformatf("%h", want[i][15:0]) : "nothing"));
+
+      // nothing crossed and ROUND_SHIFT0 kept 15
+      ring_status(status);
+      if (status[1:0] != 2'b01) fail($sformatf("ring_gap, %s: STATUS %h after the burst", name, status));
+      ring_wait_ready(1'b1);
+      $display("ring_gap, %s: ROUND_SHIFT0 must still be 15", name);
+      show_shift(0, 15);
+      wait_idle();
+
+      // the next write is taken as usual
+      value = 12 + variant;
+      ring_frame({16'h0040, 16'h0100, 16'h0000, 16'(value)}, out, complete);
+      check_frame($sformatf("ring_gap, %s: next write", name), out, complete,
+                  {16'hFF60, 16'h0100, 16'h0000, 16'(value)});
+      ring_wait_ready(1'b1);
+      configure(16'h0100, 32'(value), 1'b1);
+      $display("ring_gap, %s: ROUND_SHIFT0 must now be %0d", name, value);
+      show_shift(0, value);
+      wait_idle();
+      ring_write(16'h0100, 32'd15);
+    end
+    check_drained("ring_gap");
+  endtask
+
+  // a ROUND_SHIFT2 write whose header reaches the node offset ns after the rise of an rst_n pulse
+  // The header's edge is placed against clk edges counted from the fall. The core is in reset from clk edge 5
+  // after the fall to edge 19 after the rise, counting one edge of slack for a change inside a setup window. A
+  // header taken after the fall but before that window may still be accepted and then dropped by the reset.
+  task automatic ring_write_around_reset(int pulse, real offset, int later, ref int counts[4][2]);
+    logic [3:0][15:0] out;
+    bit complete;
+    bit acknowledged;
+    realtime header_time;
+    realtime fall_time;
+    int since_fall;
+    int since_rise;
+    int kind;
+    int expected;
+    string kinds[4] = '{"before the fall", "at the fall", "in the core reset", "after the core reset"};
+    string where;
+
+    ring_wait_ready(1'b1);
+    header_time = ring_edge_time + 14.0 * ring_half_ns;
+    fall_time = header_time - offset - pulse * period_ns;
+    where = $sformatf("pulse of %0d clk cycles, header %0.1f ns from the rise", pulse, offset);
+    fork
+      begin
+        repeat (5) ring_tick();
+        ring_frame({16'h0040, 16'h0102, 16'h0000, 16'h000C}, out, complete);
+      end
+      begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        #(pulse * period_ns);
+        rst_n = 1'b1;
+        repeat (4) tick();
+        section++;
+      end
+      begin
+        #(header_time - $realtime + 0.005);
+        since_fall = fall_edges + (rise_edges > 0 ? rise_edges : 0);
+        since_rise = rise_edges;
+      end
+    join
+
+    acknowledged = out[3][5];
+    if (!complete || out !== {acknowledged ? 16'hFF60 : 16'hFF40, 16'h0102, 16'h0000, 16'h000C})
+      fail($sformatf("ring_core_reset, %s: write forwarded as %h", where, out));
+    if (header_time < fall_time) kind = 0;
+    else if (since_fall < 5) kind = 1;
+    else if (since_rise < 0 || since_rise <= 19) kind = 2;
+    else kind = 3;
+    counts[kind][acknowledged]++;
+    if (acknowledged && kind == 2) fail($sformatf("ring_core_reset, %s: write acknowledged in the core reset", where));
+    if (!acknowledged && kind == 0)
+      fail($sformatf("ring_core_reset, %s: write refused before the reset with STATUS 01", where));
+
+    // an acknowledged write lands unless it was taken before the reset, a refused one has no effect
+    ring_wait_ready(1'b1);
+    wait_idle();
+    expected = acknowledged && kind == 3 ? 12 : 15;
+    if (acknowledged && kind == 1) begin
+      $display("ring_core_reset, %s: acknowledged %s, ROUND_SHIFT2 may be 12 or 15", where, kinds[kind]);
+    end else begin
+      $display("ring_core_reset, %s: %s %s, ROUND_SHIFT2 must be %0d", where,
+               acknowledged ? "acknowledged" : "refused", kinds[kind], expected);
+      show_shift(2, expected);
+      wait_idle();
+    end
+
+    // the next write lands
+    ring_write(16'h0101, 32'(later));
+    show_shift(1, later);
+    wait_idle();
+  endtask
+
+  // writes sent around short rst_n pulses
+  task automatic run_ring_core_reset();
+    real ahead[3] = '{33.7, 17.2, 4.1};
+    real behind[12] = '{0.4, 3.3, 6.1, 9.2, 12.3, 14.6, 16.9, 19.7, 23.5, 28.8, 34.6, 41.3};
+    int counts[4][2] = '{default: '{0, 0}};
+    shift_probe_setup();
+    for (int pulse = 1; pulse <= 8; pulse++) begin
+      foreach (ahead[k]) ring_write_around_reset(pulse, -pulse * period_ns - ahead[k], 12 + k, counts);
+      ring_write_around_reset(pulse, -pulse * period_ns * 0.5, 13, counts);
+      foreach (behind[k]) ring_write_around_reset(pulse, behind[k] + 0.13 * pulse, 12 + k % 3, counts);
+    end
+    $display("ring_core_reset: writes acknowledged and refused: before the fall %0d %0d, at the fall %0d %0d",
+             counts[0][1], counts[0][0], counts[1][1], counts[1][0]);
+    $display("ring_core_reset: writes acknowledged and refused: in the core reset %0d %0d, after it %0d %0d",
+             counts[2][1], counts[2][0], counts[3][1], counts[3][0]);
+    check_drained("ring_core_reset");
+  endtask
+
+  // ring_clk at 50 ns, with rst_n pulses shortly after an accepted write
+  task automatic run_ring_slow_reset();
+    logic [3:0][15:0] out;
+    logic [31:0] status;
+    bit complete;
+    realtime rise_time;
+    real start;
+    int hangs;
+    string where;
+    shift_probe_setup();
+    ring_tick();
+    ring_half_ns = 25.0;
+    repeat (2) ring_tick();
+    hangs = 0;
+
+    for (int pulse = 1; pulse <= 12; pulse++) begin
+      for (int k = 0; k < 4; k++) begin
+        start = 2.9 + 25.0 * k + 5.7 * (pulse % 4);
+        where = $sformatf("pulse of %0d clk cycles %0.1f ns after the last word", pulse, start);
+        fork
+          begin
+            ring_frame({16'h0040, 16'h0100, 16'h0000, 16'h0004}, out, complete);
+            check_frame($sformatf("ring_slow_reset, %s: write", where), out, complete,
+                        {16'hFF60, 16'h0100, 16'h0000, 16'h0004});
+          end
+          begin
+            @(ring_word3_taken);
+            #(start - 0.01);
+            rst_n = 1'b0;
+            #(pulse * period_ns);
+            rst_n = 1'b1;
+            rise_time = $realtime;
+            repeat (4) tick();
+            section++;
+          end
+        join
+
+        // the node settles, or a ring reset frees it for the next case
+        forever begin
+          ring_status(status);
+          if (status[1:0] == 2'b01) break;
+          if ($realtime - rise_time > 2000.0) begin
+            fail($sformatf("ring_slow_reset, %s: STATUS %h 2 us after the reset", where, status));
+            hangs++;
+            ring_rst_n = 1'b0;
+            repeat (4) ring_tick();
+            ring_rst_n = 1'b1;
+            repeat (5) ring_tick();
+            ring_wait_ready(1'b1);
+            break;
+          end
+        end
+
+        // the write never lands, and the next one does
+        ring_frame({16'h0040, 16'h0101, 16'h0000, 16'(12 + k % 3)}, out, complete);
+        check_frame($sformatf("ring_slow_reset, %s: next write", where), out, complete,
+                    {16'hFF60, 16'h0101, 16'h0000, 16'(12 + k % 3)});
+        ring_wait_ready(1'b1);
+        configure(16'h0101, 32'(12 + k % 3), 1'b1);
+        wait_idle();
+        $display("ring_slow_reset, %s: ROUND_SHIFT0 must be 15 and ROUND_SHIFT1 %0d", where, 12 + k % 3);
+        show_shift(0, 15);
+        show_shift(1, 12 + k % 3);
+        wait_idle();
+      end
+    end
+    if (hangs > 0) $display("ring_slow_reset: node stuck in %0d of 48 cases", hangs);
+
+    ring_tick();
+    ring_half_ns = 5.0;
+    repeat (2) ring_tick();
+    check_drained("ring_slow_reset");
   endtask
 
   // gathers with bank conflicts at full issue rate, then strided stores and loads
@@ -1925,6 +2191,9 @@ module vbp_tb;
       "test_reset": run_test_reset();
       "modulo_lengths": run_modulo_lengths();
       "blocked_long": run_blocked_long();
+      "ring_gap": run_ring_gap();
+      "ring_core_reset": run_ring_core_reset();
+      "ring_slow_reset": run_ring_slow_reset();
       default: begin
         fail($sformatf("unknown run %s", name));
         finish_run();
@@ -1935,7 +2204,7 @@ module vbp_tb;
   function automatic bit is_directed(string name);
     return name inside {"qam_points", "llr_partial", "blocked_demap", "reset_assert", "ring_reset_write",
                         "lane_replay", "round_sticky", "empty_mask", "test_reset", "modulo_lengths",
-                        "blocked_long"};
+                        "blocked_long", "ring_gap", "ring_core_reset", "ring_slow_reset"};
   endfunction
 
   task automatic load_script(string path);
