@@ -376,7 +376,7 @@ Control processor and streams
 
 The control processor writes operations into the queue as described under Operations in the Interface document, and it
 uses ``opq_idle`` as described under Idle there. Software that needs a configuration write to apply to an operation
-waits for the write's acknowledge and then for ``opq_idle`` before it queues the operation.
+follows the procedure under Configuration ring in the Interface document.
 
 The fronthaul deframer drives the 128-bit sample stream described under Sample input. ``sin_tready`` is high only while
 a ``SAMPLE`` operation has armed the writer, so the control processor must arm it for the number of beats that the

@@ -132,8 +132,8 @@ reset for 16 more ``clk`` cycles, so that the reset passes every register stage 
 The latencies below count rising edges of the port's clock from the change of the reset port, edge 1 being the first edge
 after it. A change that falls inside the setup window of an edge can be counted from the following edge. ``clk`` must run
 while ``rst_n`` is low for at least 4 cycles for the ports to show their reset values before ``rst_n`` rises. A shorter
-pulse, even one between two edges, still resets the core completely, and the ports then follow the same edges counted
-from its fall.
+pulse, even one between two edges, still resets the core completely, and the ports then follow the fall's edges
+counted from its fall and the rise's counted from its rise.
 
 .. list-table:: Reset latencies
    :header-rows: 1
@@ -152,10 +152,11 @@ from its fall.
        low until a ``SAMPLE`` or ``DEMAP`` taken after the reset raises them
    * - ``ring_rst_n`` falls
      - ``ring_clk``
-     - ``ring_out_valid`` is low after edge 3 and stays low until the node leaves reset
+     - ``ring_out_valid`` is low after edge 3 and stays low until the node leaves reset. The node still takes the words at
+       edges 1 and 2
    * - ``ring_rst_n`` rises
      - ``ring_clk``
-     - Edge 5 takes the first word. Words before it are dropped
+     - Edge 5 takes the first word. Words from edge 3 after the fall to edge 4 after the rise are dropped
 
 .. list-table::
    :header-rows: 1
@@ -165,16 +166,18 @@ from its fall.
      - Effect
    * - ``rst_n`` alone
      - Clears the operation queue, the sequencer, the lane pipelines, the arbiter slots, the sample writer with its FIFO,
-       the LLR packer with its FIFO, the accumulators' valid state and the configuration registers. The ports follow the
-       latencies above. Beats and operations not yet taken are not taken. Sample memory, register-file and accumulator
-       contents are not cleared. The ring node refuses every write (no acknowledge) while it sees the core in reset
-       (``STATUS`` bit 0 low). A ring write that is crossing into the core when ``rst_n`` falls never lands, for any
-       length of ``rst_n`` low: the node drops it, or the reset clears the register if the write reached it first. The
-       first write that the node accepts after the reset lands.
+       the LLR packer with its FIFO and the configuration registers. The ports follow the latencies above. Beats and
+       operations not yet taken are not taken. Sample memory, register-file and accumulator contents are not cleared.
+       ``ACCREAD`` and a ``MAC`` without clear use the accumulators' values from before the reset. The ring node refuses
+       every write (no acknowledge) while it sees the core in reset (``STATUS`` bit 0 low). A ring write that is
+       crossing into the core when ``rst_n`` falls never lands, for any length of ``rst_n`` low: the node drops it, or
+       the reset clears the register if the write reached it first. The first write that the node accepts after the
+       reset lands.
    * - ``ring_rst_n`` alone
-     - Clears the ring node. The core registers keep their values. A frame in progress is lost, and its words that had
-       not yet been forwarded are not forwarded. A write that is crossing into the core when the ring reset asserts lands
-       once or not at all.
+     - Clears the ring node. The core registers keep their values. A frame still in progress at edge 3 is lost, and its
+       words that had not yet been forwarded are not forwarded. A write that is crossing into the core when the ring
+       reset asserts lands once or not at all. A write whose last word arrives at edge 1 or 2 lands once or not at all,
+       like one that is crossing.
 
 The first ``clk`` cycle in which ``opq_ready`` is high can take an operation, and the first cycle in which ``sin_tready`` is
 high can take a beat.
@@ -182,10 +185,10 @@ high can take a beat.
 Operations
 ----------
 
-An operation is taken when ``opq_valid`` and ``opq_ready`` are both high. The queue holds four operations, and a fifth
-can wait in the sequencer's operation register. Operations
-complete as if they ran one after another in queue order, with one exception: the sample writer runs beside later
-operations (see Ordering).
+An operation is taken when ``opq_valid`` and ``opq_ready`` are both high. The queue holds four operations. An operation
+with steps moves to the sequencer's operation register when it starts, so a fifth can wait there. ``WAIT`` and
+``SAMPLE`` wait at the head of the queue. Operations complete as if they ran one after another in queue order, with one
+exception: the sample writer runs beside earlier and later operations (see Ordering).
 
 .. list-table:: Operation word
    :header-rows: 1
@@ -263,7 +266,7 @@ operations (see Ordering).
    * - 7
      - ``SAMPLE``
      - No step. Arms the sample writer for *K* beats from word address ``base`` with bits 1:0 taken as 0.
-       ``WAIT`` and ``SAMPLE`` ignore ``mask``
+       ``WAIT`` uses no field but ``opcode``, and ``SAMPLE`` only ``base`` and ``count``
 
 R is the lane's own register file and ACC its accumulator pair. M[*a*] is the 32-bit word at address *a* of the sample
 memory. ``rd``, ``ra`` and ``rb`` are register numbers, and every register number is taken modulo ``RF_ENTRIES`` after *k*
@@ -407,8 +410,8 @@ Sample input
 ``SAMPLE`` arms the sample writer with a start address and *K* beats. Beat *j* of the stream (counted from 0) is written
 as four words: word *i* of the beat to address (``base`` with bits 1:0 cleared) + 4\ *j* + *i*, which is one aligned group
 of four banks. ``sin_tready`` is high while the writer is armed, has beats left to take and has room in its four-beat FIFO.
-When the last beat is taken the writer is no longer armed. A ``SAMPLE`` that arrives while the writer is still armed waits in
-the sequencer until the last beat of the earlier stream is taken, and holds back the operations behind it.
+When the last beat is taken the writer is no longer armed. A ``SAMPLE`` that arrives while the writer is still armed waits
+at the head of the queue until the last beat of the earlier stream is taken, and holds back the operations behind it.
 
 ``sin_tlast`` is taken with each beat and not used. The beat count alone ends a stream.
 
@@ -466,8 +469,9 @@ separated by idle cycles. The node forwards every word one cycle later, changed 
 A write is accepted when the node has no earlier write still crossing into the core and does not see the core in reset.
 The node then sets the acknowledge bit and hands the register address and data to the core by a request and acknowledge
 handshake through two-stage synchronizers. A write that is not accepted has no effect, and the sender can send it again. A
-write to a read-only or unused address is accepted and has no effect. A read is always accepted, and the node replaces
-words 2 and 3 with the register's value. Only ``ID`` and ``STATUS`` can be read. Other addresses read as 0.
+write to a read-only or unused address is accepted under the same rule and has no effect. A read is always accepted, and
+the node replaces words 2 and 3 with the register's value. Only ``ID`` and ``STATUS`` can be read. Other addresses read
+as 0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -504,9 +508,10 @@ words 2 and 3 with the register's value. Only ``ID`` and ``STATUS`` can be read.
      - 0
      - Bits 11:0: modulo offset
 
-A written value applies to every operation taken from the queue after the write has landed. The acknowledge only says that
-the node accepted the write, so software that needs a write to apply to a given operation waits for ``opq_idle``, then
-reads ``STATUS`` until bit 1 is 0, and then queues that operation. Writes reach every lane, including lanes whose clocks are
+A written value applies to every operation taken from the queue after the write has landed. An operation taken before
+may use the old value, the new one, or both. The acknowledge only says that the node accepted the write, so software
+that needs a write to apply to a given operation waits for ``opq_idle``, then reads ``STATUS`` until bit 1 is 0, and
+then queues that operation. Writes reach every lane, including lanes whose clocks are
 gated. Writes to read-only or unused addresses do not cross into the core. After a ring reset that ends inside a frame,
 or a gap inside a frame, the node drops words until the next idle cycle.
 
@@ -531,8 +536,8 @@ Ordering and shared resources
        beats queued, it reserves the group. It is then served in the first cycle in which the reservation is seen, and
        lanes that request those banks in that cycle are replayed. A reservation can so add one cycle to a step
    * - Sample writer and lanes on one word
-     - The order is free unless a ``WAIT`` separates them. ``WAIT`` after ``SAMPLE`` holds later operations until the
-       stream is written
+     - The order is free, whichever comes first in the queue, unless a ``WAIT`` separates them. ``WAIT`` after
+       ``SAMPLE`` holds later operations until the stream is written
    * - A write and a later read of one register
      - The read sees the write (register scoreboard)
    * - A ``STORE`` and a later ``LOAD`` of one word
@@ -558,12 +563,13 @@ A lane completes one step per cycle when no bank conflict or reservation stalls 
 multiply-accumulates per cycle. A step whose lanes need *c* cycles on their busiest bank takes *c* cycles. A conflict-free
 gather takes 6 cycles from address issue to register write, within the limit of 8.
 
-A modulo-mode operation spends 12 extra cycles on its first step while the address generator reduces its offset and step
-modulo *L*, and the sequencer issues no step in that time. ``DEMAP`` issues one step every *m*/2 cycles (2 for symbol
-output), and a ``DEMAP`` starts only after the lanes have sent every LLR of the previous one. With every lane in ``mask``
-the 20-beat LLR FIFO sustains one beat per cycle for QPSK. At the higher orders a step's beats leave only after its last
-pair, which lengthens the credit loop, and the output sustains less than one beat per cycle. The rate at these orders
-has not been measured in a recorded run.
+The address generator holds the first step of a modulo-mode operation for 12 cycles while it reduces its offset and step
+modulo *L*, and the sequencer issues no other step for 13 cycles after it. A modulo-mode operation of one step therefore
+takes 12 cycles more than in linear mode, and one of more steps takes 13 more. ``DEMAP`` issues one step every *m*/2
+cycles (2 for symbol output), and a ``DEMAP`` starts only after the lanes have sent every LLR of the previous one. With
+every lane in ``mask`` the 20-beat LLR FIFO sustains one beat per cycle for QPSK. At the higher orders a step's beats
+leave only after its last pair, which lengthens the credit loop, and the output sustains less than one beat per cycle.
+The rate at these orders has not been measured in a recorded run.
 
 Test
 ----
@@ -694,7 +700,7 @@ Stall protocol. ``arb_stall`` is registered at the top and again at the tile's e
 address stage and the request register keep their contents and ``req_valid`` is low in the next cycle, so a step is never
 requested twice or lost. The top drives ``op_valid`` high only in a cycle that follows one in which ``arb_stall`` was low,
 so no step arrives while the decode stage holds. Steps arrive in order, starting at step 0. After step 0 of a
-modulo-mode operation the top keeps ``op_valid`` low for 12 cycles in which the pipeline advanced. The top keeps at most
+modulo-mode operation the top keeps ``op_valid`` low for 13 cycles in which the pipeline advanced. The top keeps at most
 four steps of a lane from the cycle of its ``req_valid`` to the cycle of its ``rsp_valid``, and the tile can hold eight.
 While ``req_valid`` is low the request fields keep their values.
 
