@@ -2,10 +2,12 @@ module vbp_ring (
   input  logic        ring_clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        ring_in_valid,
   input  logic [15:0] ring_in_data,
   output logic        ring_out_valid,
   output logic [15:0] ring_out_data,
+  input  logic        block_reset_n,
   input  logic        core_reset_n,
   output logic        write_request,
   output logic [2:0]  write_select,
@@ -15,9 +17,12 @@ module vbp_ring (
 
   localparam logic [31:0] IDENTIFIER = 32'h5642_0001;
 
+  logic        core_view_clear_n;
   logic        core_running;
   logic        acknowledge_seen;
   logic        hunting;
+  logic        dropped;
+  logic        hunt_next;
   logic        word_valid;
   logic [1:0]  word;
   logic        header;
@@ -42,17 +47,22 @@ module vbp_ring (
   logic        write_data_clk;
   logic [2:0]  target;
 
-  // both synchronizers keep sampling through a ring reset, so that the node sees the true core state and handshake
-  // in the first cycle after the reset ends.
-  vbp_sync #(
-    .WIDTH (1)
-  ) u_core_sync (
-    .clk      (ring_clk),
-    .rst_n    (1'b1),
-    .async_in (core_reset_n),
-    .sync_out (core_running)
+  // The node's view of the core reset clears asynchronously with rst_n at the port, which the core reset follows
+  // three clk edges later, and is released through two ring_clk flops after the core reset ends. The node so refuses
+  // writes from the fall of rst_n and sees a core reset shorter than a ring_clk cycle. A fall close to an edge can
+  // leave frame_write, launch, write_request or an acknowledge bit unresolved for that cycle, and each of them is
+  // cleared or ignored in the next one.
+  assign core_view_clear_n = block_reset_n & core_reset_n;
+
+  vbp_reset_sync u_core_view (
+    .clk       (ring_clk),
+    .rst_n_in  (core_view_clear_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_running)
   );
 
+  // the handshake synchronizer keeps sampling through a ring reset, so that the node sees the true handshake state
+  // in the first cycle after the reset ends
   vbp_sync #(
     .WIDTH (1)
   ) u_acknowledge_sync (
@@ -63,15 +73,19 @@ module vbp_ring (
   );
 
   // frame position
-  // after a reset that ends inside a frame, words are dropped up to the next idle cycle
+  // After a ring reset that ends inside a frame, or an idle cycle inside a frame, words are dropped up to the first
+  // idle cycle after a dropped word, so a gap of any length drops the rest of the frame.
   assign word_valid = ring_in_valid & !hunting;
+  assign hunt_next = ring_in_valid ? hunting : (hunting ? !dropped : (word != 2'd0));
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       hunting <= ring_in_valid;
+      dropped <= ring_in_valid;
       word <= 2'd0;
     end else begin
-      hunting <= hunting & ring_in_valid;
+      hunting <= hunt_next;
+      dropped <= hunt_next & (dropped | (hunting & ring_in_valid));
       word <= word_valid ? word + 2'd1 : 2'd0;
     end
   end

@@ -47,21 +47,21 @@ reason = "lockup latches where a scan chain passes between clock trees"
 # clock-domain crossings: the ring write handshake and the core reset seen by the ring node
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n", "ring_rst_n", "core_reset_n"]
 modes = ["func"]
-reason = "each reset clears its two-stage synchronizer asynchronously and is released through it in its own domain"
+reason = "each reset, and the core reset where the ring node sees it, clears a two-stage synchronizer asynchronously and is released through it in the receiving domain"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n", "ring_rst_n", "core_reset_n"]
 modes = ["shift"]
-reason = "in test mode both resets bypass their synchronizers, and scan shift holds them inactive"
+reason = "in test mode both resets and the ring node's view of the core reset bypass their synchronizers, and scan shift holds the resets inactive"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.write_request", "u_config.write_acknowledge", "core_reset_n"]
+from = ["u_ring.write_request", "u_config.write_acknowledge"]
 gated_by = ["core_reset_n"]
-reason = "the write request, its acknowledge and the core reset each cross through a two-flop vbp_sync; the core reset clears the request synchronizer's stages"
+reason = "the write request and its acknowledge each cross through a two-flop vbp_sync; the core reset clears the request synchronizer's stages"
 
 [[crossing]]
 scheme = "other"

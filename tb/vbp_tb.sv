@@ -1412,8 +1412,8 @@ module vbp_tb;
 
   // a ROUND_SHIFT2 write whose header reaches the node offset ns after the rise of an rst_n pulse
   // The header's edge is placed against clk edges counted from the fall. The core is in reset from clk edge 5
-  // after the fall to edge 19 after the rise, counting one edge of slack for a change inside a setup window. A
-  // header taken after the fall but before that window may still be accepted and then dropped by the reset.
+  // after the fall to edge 19 after the rise, counting one edge of slack for a change inside a setup window. The
+  // node refuses every write from the first ring_clk edge after the fall.
   task automatic ring_write_around_reset(int pulse, real offset, int later, ref int counts[4][2]);
     logic [3:0][15:0] out;
     bit complete;
@@ -1459,7 +1459,8 @@ module vbp_tb;
     else if (since_rise < 0 || since_rise <= 19) kind = 2;
     else kind = 3;
     counts[kind][acknowledged]++;
-    if (acknowledged && kind == 2) fail($sformatf("ring_core_reset, %s: write acknowledged in the core reset", where));
+    if (acknowledged && kind inside {1, 2})
+      fail($sformatf("ring_core_reset, %s: write acknowledged %s", where, kinds[kind]));
     if (!acknowledged && kind == 0)
       fail($sformatf("ring_core_reset, %s: write refused before the reset with STATUS 01", where));
 
@@ -1467,14 +1468,10 @@ module vbp_tb;
     ring_wait_ready(1'b1);
     wait_idle();
     expected = acknowledged && kind == 3 ? 12 : 15;
-    if (acknowledged && kind == 1) begin
-      $display("ring_core_reset, %s: acknowledged %s, ROUND_SHIFT2 may be 12 or 15", where, kinds[kind]);
-    end else begin
-      $display("ring_core_reset, %s: %s %s, ROUND_SHIFT2 must be %0d", where,
-               acknowledged ? "acknowledged" : "refused", kinds[kind], expected);
-      show_shift(2, expected);
-      wait_idle();
-    end
+    $display("ring_core_reset, %s: %s %s, ROUND_SHIFT2 must be %0d", where,
+             acknowledged ? "acknowledged" : "refused", kinds[kind], expected);
+    show_shift(2, expected);
+    wait_idle();
 
     // the next write lands
     ring_write(16'h0101, 32'(later));
