@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(BUILD)/4_1_scan.odb
+shift_scenes
 read_constraints $::env(SDC)
 check_constraints
 
@@ -53,14 +54,14 @@ set repair_args [expr {[info exists ::env(REPAIR_ARGS)] ? $::env(REPAIR_ARGS) : 
 repair_design {*}$repair_args
 set_case_analysis 0 $test_ports
 
-# Setup and hold at both corners in func, then hold in shift, whose own case analysis turns on the scan paths.
-# The delay cells are freed for hold alone.
+# Setup and hold at both corners in func, then hold in both modes once the shift constraints, whose own case analysis
+# turns on the scan paths, are read into theirs. The delay cells are freed for hold alone.
 repair_timing -setup -skip_last_gasp
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
-read_constraints $::env(SHIFT_SDC)
+read_shift_constraints
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
-read_constraints $::env(SDC)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose

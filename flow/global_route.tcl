@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(BUILD)/$::env(GRT_START).odb
+shift_scenes
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -55,9 +56,9 @@ if {[info exists ::env(GRT_REPAIR_AFTER_ARGS)]} {
 }
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
-read_constraints $::env(SHIFT_SDC)
+read_shift_constraints
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
-read_constraints $::env(SDC)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt

@@ -14,6 +14,7 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $lib
   }
 }
+shift_scenes [concat $::env(SLVT_LIBS_SS) $::env(RVT_LIBS_SS)] [concat $::env(SLVT_LIBS_FF) $::env(RVT_LIBS_FF)]
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -31,7 +32,7 @@ fconfigure $log -buffering line
 # comes first, so that the resizer estimates each net that it changes; the extraction then replaces it on every
 # other net (the tile's worst slacks read the same with and without it).
 estimate_parasitics -placement
-foreach corner {ss ff} {
+foreach corner {ss ff ss_shift ff_shift} {
   read_spef -corner $corner $::env(BUILD)/$::env(ECO_SPEF)
 }
 read_constraints $::env(SDC)
@@ -92,11 +93,10 @@ set_dont_use {*_ASAP7_75t_SL}
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 puts $log "hold repair in func at a margin of $::env(ECO_HOLD_MARGIN) ps: [slacks]"
-# read_sdc adds to what is read: the shift constraints go over the functional ones, as in the global route stage
-read_constraints $::env(SHIFT_SDC)
+read_shift_constraints
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
-puts $log [format "hold repair in shift: worst hold %.1f ps at FF" [worst ff min]]
-read_constraints $::env(SDC)
+puts $log [format "hold repair in both modes: worst hold %.1f ps at FF in func, %.1f ps in shift" [worst ff min] \
+  [worst ff_shift min]]
 set_dont_use $::env(HOLD_CELLS)
 
 # what changed: new cells, and resized or moved ones

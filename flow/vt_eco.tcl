@@ -16,6 +16,7 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $lib
   }
 }
+shift_scenes [concat $::env(SLVT_LIBS_SS) $::env(RVT_LIBS_SS)] [concat $::env(SLVT_LIBS_FF) $::env(RVT_LIBS_FF)]
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -28,7 +29,7 @@ fconfigure $log -buffering line
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD)/5_3_vt_eco.spef
-foreach corner {ss ff} {
+foreach corner {ss ff ss_shift ff_shift} {
   read_spef -corner $corner $::env(BUILD)/5_3_vt_eco.spef
 }
 # The constraints follow the parasitics, as in sign-off's timing: each port budget counts from the register whose clock
@@ -248,7 +249,7 @@ proc capturing_register {path_end} {
 # the worst hold slack at FF of the paths to a pin, and to a register's data and scan inputs (1 s where none)
 proc pin_hold_slack {pin} {
   set worst 1.0
-  foreach path_end [find_timing_paths -path_delay min -scenes ff -to $pin -group_path_count 1 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -scenes $::hold_scenes -to $pin -group_path_count 1 -endpoint_path_count 1] {
     set worst [expr {min($worst, [$path_end slack])}]
   }
   return $worst
@@ -296,9 +297,10 @@ proc swap_register {inst} {
   return 1
 }
 
-proc hold_pass {mode} {
+proc hold_pass {mode scenes} {
+  set ::hold_scenes $scenes
   set back 0
-  foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay min -scenes $scenes -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
     foreach inst [data_cells $path_end] {
       if {[reason_of $inst] in {setup slew}} {
         incr back [undo $inst]
@@ -311,7 +313,7 @@ proc hold_pass {mode} {
   # hold by 2.1 ps at sign-off's FF corner.
   set ends {}
   set from_ports {}
-  foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 4000 -endpoint_path_count 1 \
+  foreach path_end [find_timing_paths -path_delay min -scenes $scenes -group_path_count 4000 -endpoint_path_count 1 \
     -slack_max 45] {
     set slack [$path_end slack]
     if {[starts_at_port $path_end]} {
@@ -398,19 +400,17 @@ proc hold_pass {mode} {
     clock leaf drivers to RVT, $fast of them back for setup; [slacks]"
 }
 
-# Once each: read_sdc adds to what is read, and an input delay against a reference pin can't be replaced, so the
-# functional SDC read a second time would carry both reads' port budgets.
-hold_pass func
-read_constraints $::env(SHIFT_SDC)
-hold_pass shift
-read_constraints $::env(SDC)
+# the shift pass times both modes, so that its swaps keep the functional paths above the margin too
+hold_pass func ff
+read_shift_constraints
+hold_pass shift {ff ff_shift}
 
 report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 > $reports/5_3_vt_eco_setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/5_3_vt_eco_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_vt_eco_electrical.txt
 set by_reason {}
 dict for {name entry} $swapped { dict incr by_reason [lindex $entry 1] }
-puts $log "after (functional SDC read a second time, so port budgets may count twice): [slacks]"
+puts $log "after: [slacks], worst hold [format %.1f [expr {[sta::worst_slack_scene [sta::find_scene ff_shift] min] * 1e12}]] ps at FF in shift"
 puts $log "swapped: [dict size $swapped] cells, by reason ($by_reason); setup and slew to SLVT, hold to RVT"
 foreach name [lsort [dict keys $swapped]] {
   puts $log "  $name [lindex [dict get $swapped $name] 0] [lindex [dict get $swapped $name] 1]"
