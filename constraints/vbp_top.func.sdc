@@ -59,10 +59,19 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # test ports
 set test_budget [expr {0.4 * $period}]
-set_input_delay {*}$core -max $test_budget [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max $test_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set test_inputs [concat [get_ports {scan_en test_mode}] [delete_from_list [get_ports scan_in*] [get_ports {scan_in[0]}]]]
+set test_outputs [delete_from_list [get_ports scan_out*] [get_ports {scan_out[0]}]]
+set_input_delay {*}$core -max $test_budget $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max $test_budget $test_outputs
+set_output_delay {*}$core -min 0 $test_outputs
+
+# chain 0 holds the ring node's flops and shifts on ring_clk
+set ring_test_budget [expr {0.4 * $ring_period}]
+set_input_delay {*}$ring -max $ring_test_budget [get_ports {scan_in[0]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$ring -max $ring_test_budget [get_ports {scan_out[0]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[0]}]
 
 # resets assert asynchronously and are released through a synchronizer in their own domain, so each port is
 # bounded to one period of its clock and has no hold check
