@@ -66,7 +66,9 @@ core = block.getCoreArea()
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 free = core.dx() * core.dy() - sum(inst.getBBox().getDX() * inst.getBBox().getDY() for inst in macros)
-used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
+# fill and decap cells of a finished layout are no logic
+used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells
+           if inst.getMaster().getType() != "CORE_SPACER")
 utilization = 100.0 * used / free
 limit = float(settings[level + "_UTILIZATION"])
 check(utilization <= limit, "placed utilization %.1f%% is above %.1f%%" % (utilization, limit))
@@ -100,7 +102,7 @@ def edge_of(box):
 if level == "vbp_tile":
     sides = [(r".*", {"north"})]
 else:
-    sides = [(r"(clk|rst_n|sin_.*|ring_.*)", {"west"}), (r"(llr_.*|opq_.*)", {"east"}),
+    sides = [(r"clk", {"north"}), (r"(rst_n|sin_.*|ring_.*)", {"west"}), (r"(llr_.*|opq_.*)", {"east"}),
              (r"(scan_.*|test_mode)", {"west", "east"})]
 for bterm in block.getBTerms():
     name = bterm.getName()

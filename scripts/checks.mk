@@ -8,7 +8,7 @@ SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 # Every check runs even when an earlier one fails, so that all figures are printed. SLVT share, channels and the tile's
 # utilization are taken on the final layouts, clock gating on the synthesized netlists.
 checks: $(BUILD)/vbp_tile/synth.v $(BUILD)/vbp_top/synth.v $(BUILD)/vbp_tile/final.odb $(BUILD)/vbp_top/final.odb \
-  $(BUILD)/vbp_tile/3_place.odb
+  $(BUILD)/vbp_tile/3_place.odb $(BUILD)/vbp_top/3_place.odb
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	python3 scripts/gated_flops.py vbp_tile $(BUILD)/vbp_tile/synth.v --out $(CHECKS) || status=1; \
@@ -24,6 +24,10 @@ checks: $(BUILD)/vbp_tile/synth.v $(BUILD)/vbp_top/synth.v $(BUILD)/vbp_tile/fin
 	grep "^vbp_tile" $(CHECKS)/tile_utilization.log || tail -5 $(CHECKS)/tile_utilization.log; \
 	scripts/check_floorplan.py vbp_tile $(BUILD)/vbp_tile/3_place.odb > $(CHECKS)/tile_floorplan.log 2>&1 || status=1; \
 	grep "floorplan \(PASS\|FAIL\)" $(CHECKS)/tile_floorplan.log || tail -5 $(CHECKS)/tile_floorplan.log; \
+	for stage in 3_place final; do \
+	  scripts/check_floorplan.py vbp_top $(BUILD)/vbp_top/$$stage.odb > $(CHECKS)/top_floorplan_$$stage.log 2>&1 || status=1; \
+	  echo "$$stage: $$(grep "floorplan \(PASS\|FAIL\)" $(CHECKS)/top_floorplan_$$stage.log || tail -5 $(CHECKS)/top_floorplan_$$stage.log)"; \
+	done; \
 	exit $$status
 
 reset-sim:
@@ -54,11 +58,16 @@ check-faults: $(BUILD)/vbp_tile/synth.v $(BUILD)/vbp_tile/3_place.odb $(BUILD)/v
 	! $(OPENROAD_PYTHON) scripts/channels.py $(FAULTS)/vbp_top_channel.odb > $(FAULTS)/channels.log 2>&1
 	grep -q "channels between tiles at most [0-9.]* um .* FAIL" $(FAULTS)/channels.log
 
+	$(OPENROAD_PYTHON) scripts/fault_layouts.py clock_pin $(BUILD)/vbp_top/3_place.odb $(FAULTS)/vbp_top_clock_pin.odb \
+	  > $(FAULTS)/vbp_top_clock_pin.log 2>&1
+	! scripts/check_floorplan.py vbp_top $(FAULTS)/vbp_top_clock_pin.odb > $(FAULTS)/top_floorplan.log 2>&1
+	grep -q "FAIL pin clk is on the west edge, not north" $(FAULTS)/top_floorplan.log
+
 	! $(OPENROAD_PYTHON) scripts/utilization.py vbp_tile $(BUILD)/vbp_tile/3_place.odb > $(FAULTS)/utilization.log 2>&1
 	grep -q "utilization [0-9.]*% against .*" $(FAULTS)/utilization.log
 
 	@grep -h "FAIL" $(FAULTS)/reset_sim.log $(FAULTS)/gated_flops.log $(FAULTS)/slvt_share.log $(FAULTS)/channels.log \
-	  $(FAULTS)/utilization.log
+	  $(FAULTS)/top_floorplan.log $(FAULTS)/utilization.log
 	@echo "check-faults: every check failed on its bad input"
 
 # Gather and replay latencies inside the design, from a wrapper around the testbench (tb/vbp_latency_tb.sv), since the

@@ -34,6 +34,20 @@ elif fault == "channel":
     tile.setPlacementStatus("FIRM")
     print("u_tile1 moved to x = %.2f um" % ((x + 5 * dbu) / dbu))
 
+# the clock pin from the middle of the north edge to the west edge, at the same height and layer
+elif fault == "clock_pin":
+    port = block.findBTerm("clk")
+    pin = port.getBPins()[0]
+    shape = pin.getBoxes()[0]
+    layer = shape.getTechLayer()
+    width, height = shape.xMax() - shape.xMin(), shape.yMax() - shape.yMin()
+    odb.dbBPin_destroy(pin)
+    pin = odb.dbBPin_create(port)
+    middle = (block.getDieArea().yMin() + block.getDieArea().yMax()) // 2
+    odb.dbBox_create(pin, layer, 0, middle, height, middle + width)
+    pin.setPlacementStatus("PLACED")
+    print("clk moved to the west edge at y = %.2f um" % (middle / dbu))
+
 else:
     sys.exit("unknown fault %s" % fault)
 

@@ -47,8 +47,8 @@ flat_env = LIBS='$(call timing_libs,$(2))' TOP_NETLIST=$(TOP_NETLIST) TILE_NETLI
 session = rm -f $(3) $(3).part; $(1) $(STA) $(2) > $(3:.txt=.log) 2>&1 || [ $$? -eq 2 ] || { tail -20 $(3:.txt=.log); exit 1; }
 session_words = $(subst _, ,$(basename $(notdir $(1))))
 
-# setup at the slow corner and hold at the fast one, a session for each mode and corner
-FLAT_RUNS := func_SS_setup func_FF_hold shift_SS_setup shift_FF_hold
+# setup at the slow corner and hold at both, a session for each mode, corner and check
+FLAT_RUNS := func_SS_setup func_SS_hold func_FF_hold shift_SS_setup shift_SS_hold shift_FF_hold
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(TIMING)/flat/$(run).txt)
 	@cat $^ > $(TIMING)/flat_timing.txt
