@@ -245,8 +245,10 @@ Ring node and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring node runs on ``ring_clk``. Frames pass through it with one cycle of latency. A write to a core register crosses
-into the core domain by a request and acknowledge handshake through two-flop synchronizers (``vbp_sync``). The ring node
-sees the core reset through a separate synchronizer and drops a write that is still crossing when it asserts. The
+into the core domain by a request and acknowledge handshake through two-flop synchronizers (``vbp_sync``). The ring node's
+view of the core reset clears asynchronously with ``rst_n`` and with the core reset and is released through two
+``ring_clk`` flops after the core reset ends, so the node refuses writes from the fall of ``rst_n`` and drops a write
+that is still crossing. The
 configuration unit holds the core registers and sends writes to the tiles on a registered broadcast bus (``cfg_valid``,
 ``cfg_addr``, ``cfg_data``). In each tile the configuration registers sit behind a separate clock gate, enabled by the
 write strobe, on a branch ahead of the root gate, so a tile whose lane is off still takes all writes.

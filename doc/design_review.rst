@@ -137,7 +137,8 @@ at both levels in that run.
    * - R16
      - A ring write is accepted just before a core reset and lands in the core after the reset has ended.
      - minor
-     - The ring domain sees the core reset through a separate synchronizer and drops a write that is still crossing.
+     - The ring node's view of the core reset clears asynchronously with ``rst_n`` and the core reset, and the node
+       drops a write that is still crossing.
      - ``test=resets``, with a ring write at the moment of a core reset.
    * - R17
      - A ``LOAD`` meets bank conflicts and a dependent ``MAC`` follows. Latency counters that run through stall cycles
@@ -183,11 +184,12 @@ at both levels in that run.
      - A ring write is crossing when ``rst_n`` pulses low for less than a cycle. A node that only drops writes it sees
        crossing during a long reset could let this write land after the reset.
      - minor
-     - Already handled. The node drops its request while it sees the core in reset, the core stays in reset for at
-       least 16 cycles after the resampled release, and the configuration unit ignores a request until it has seen
-       the synchronized request low.
+     - Already handled. The node's view of the core reset clears asynchronously, so it drops its request even for a
+       core reset shorter than a ``ring_clk`` cycle, the core stays in reset for at least 16 cycles after the resampled
+       release, and the configuration unit ignores a request until it has seen the synchronized request low.
      - ``test=ring_reset_write``, a ring write crossing through a 12-cycle and a sub-cycle ``rst_n`` pulse, five times
-       each.
+       each, ``test=ring_core_reset``, 128 writes around pulses of 1 to 8 cycles, and ``test=ring_slow_reset``, 48 writes
+       with ``ring_clk`` at 50 ns.
 
 The review also worked through the eight multiply-accumulates per cycle, the six-cycle gather, grant order and merged
 reads, accumulator headroom, the arbiter loop and the far-bank request path, the SRAM read through the return mux, port

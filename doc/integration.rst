@@ -158,9 +158,9 @@ Clocks
 ------
 
 The block needs two clocks. ``clk`` runs at 850 MHz in functional operation and at 100 MHz in scan shift. It is the
-clock of the deframer and the decoder as well, because both streams are synchronous to it. ``ring_clk`` runs at 100 MHz
-and may have any phase and frequency relation to ``clk``, since all crossings between them are synchronized inside the
-block. No port is on a divided clock.
+clock of the deframer and the decoder as well, because both streams are synchronous to it. ``ring_clk`` runs at up to 100 MHz, at which its timing
+is closed, or at any lower frequency, and may have any phase relation to ``clk``, since all crossings between them are
+synchronized inside the block. No port is on a divided clock.
 
 The specification allows at most 595 ps of insertion delay and 100 ps of skew from the ``clk`` pin to every flop and
 SRAM clock pin of both levels. The LDPC decoder and the fronthaul deframer are built to the same figures, so the chip's
@@ -254,10 +254,15 @@ registers see the same clock arrival. The derivation is under Port budgets in th
      - 4 ns
      - ``ring_clk``
    * - Test
-     - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
+     - ``scan_en``, ``test_mode``, ``scan_in[15:1]`` in, ``scan_out[15:1]`` out
      - 470.4 ps (40%)
      - 4 ns (40%)
      - ``clk``
+   * - Test, chain 0
+     - ``scan_in[0]`` in, ``scan_out[0]`` out
+     - 4 ns (40%)
+     - 4 ns (40%)
+     - ``ring_clk``
    * - Core reset
      - ``rst_n`` in
      - 1176 ps

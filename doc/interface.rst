@@ -150,6 +150,13 @@ counted from its fall and the rise's counted from its rise.
      - ``clk``
      - ``opq_ready`` is high after edge 22, so edge 23 takes the first operation. ``sin_tready`` and ``llr_tvalid`` stay
        low until a ``SAMPLE`` or ``DEMAP`` taken after the reset raises them
+   * - ``rst_n`` falls
+     - ``ring_clk``
+     - The ring node sees the core in reset (``STATUS`` bit 0 low) and refuses writes from edge 1
+   * - ``rst_n`` rises
+     - ``ring_clk``
+     - Counted from ``clk`` edge 21 after the rise, ``STATUS`` bit 0 is high after ``ring_clk`` edge 2, so edge 3 can
+       take a write
    * - ``ring_rst_n`` falls
      - ``ring_clk``
      - ``ring_out_valid`` is low after edge 3 and stays low until the node leaves reset. The node still takes the words at
@@ -169,10 +176,11 @@ counted from its fall and the rise's counted from its rise.
        the LLR packer with its FIFO and the configuration registers. The ports follow the latencies above. Beats and
        operations not yet taken are not taken. Sample memory, register-file and accumulator contents are not cleared.
        ``ACCREAD`` and a ``MAC`` without clear use the accumulators' values from before the reset. The ring node refuses
-       every write (no acknowledge) while it sees the core in reset (``STATUS`` bit 0 low). A ring write that is
-       crossing into the core when ``rst_n`` falls never lands, for any length of ``rst_n`` low: the node drops it, or
-       the reset clears the register if the write reached it first. The first write that the node accepts after the
-       reset lands.
+       every write (no acknowledge) while it sees the core in reset (``STATUS`` bit 0 low), from the fall of ``rst_n``
+       as the latencies above give. A ring write that the node accepted before ``rst_n`` fell and that had not landed
+       by then (its frame still arriving, or crossing into the core) never lands, for any length of ``rst_n`` low and
+       any ``ring_clk`` frequency: the node drops it, or the reset clears the register if the write reached it first.
+       Every write that the node accepts after the fall lands.
    * - ``ring_rst_n`` alone
      - Clears the ring node. The core registers keep their values. A frame still in progress at edge 3 is lost, and its
        words that had not yet been forwarded are not forwarded. A write that is crossing into the core when the ring
@@ -513,7 +521,8 @@ may use the old value, the new one, or both. The acknowledge only says that the 
 that needs a write to apply to a given operation waits for ``opq_idle``, then reads ``STATUS`` until bit 1 is 0, and
 then queues that operation. Writes reach every lane, including lanes whose clocks are
 gated. Writes to read-only or unused addresses do not cross into the core. After a ring reset that ends inside a frame,
-or a gap inside a frame, the node drops words until the next idle cycle.
+or a gap of any length inside a frame, the node drops the words that follow up to the next idle cycle. A dropped word
+is not forwarded.
 
 Ordering and shared resources
 -----------------------------
@@ -545,8 +554,8 @@ Ordering and shared resources
    * - Results of ``MUL`` and ``DEMAP``
      - Go only to the register file or the LLR stream. Memory is written only by ``STORE`` and the sample writer
    * - Ring write and core reset
-     - A write crossing when ``rst_n`` falls never lands, and a write is refused while the node sees the core in reset
-       (see Resets)
+     - A write accepted before ``rst_n`` falls that has not landed never lands, and a write is refused while the node
+       sees the core in reset (see Resets)
    * - Ring write and ring reset
      - A write crossing at that moment lands once or not at all
 
