@@ -349,7 +349,8 @@ class Machine:
     def core_reset(self):
         """A core reset between quiet points: contents stay, configuration returns to reset values.
 
-        Accumulators are treated as unknown because the interface clears their valid state."""
+        Accumulators keep their values through the reset, and are treated as unknown so that no vector depends on
+        them."""
         self.reset_configuration()
         self.accumulators = [None] * LANES
         self.sample_queue = []
