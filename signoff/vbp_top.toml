@@ -64,12 +64,6 @@ gated_by = ["core_reset_n"]
 reason = "the write request and its acknowledge each cross through a two-flop vbp_sync; the core reset clears the request synchronizer's stages"
 
 [[crossing]]
-scheme = "other"
-from = ["u_ring.ring_out_data"]
-to = ["scan_out"]
-reason = "scan_out[0] ends scan chain 0, which holds the ring node's ring_clk flops and ends on a bit of ring_out_data that placement picks; the tester reads it in shift mode on ring_clk, and in functional mode it carries no data"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_ring.write_data", "u_ring.write_select"]
 reason = "held from before the request rises until after the acknowledge, and taken only when the core's request synchronizer shows the request"
