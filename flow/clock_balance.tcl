@@ -640,6 +640,8 @@ proc unpad_late {log} {
     foreach candidate [lsort -real -index 0 $candidates] {
       set inst [lindex $candidate 1]
       set output [[$inst findITerm Y] getNet]
+      # a buffer that drives the trunk's own cells stays, since the trunk is balanced already
+      if {[$output isDoNotTouch]} continue
       set sinks [sinks_below $output]
       if {![llength $sinks]} continue
       set overlap 0
