@@ -169,7 +169,7 @@ share = 100.0 * len(scan) / max(1, len(flops) - len(first_stages))
 print("scan: %d of %d flops are scan flops (%.1f%% of those that go on a chain), %d synchronizer first stages"
       % (len(scan), len(flops), share, len(first_stages)))
 if asynchronous:
-    notes.append("%d flops keep an asynchronous reset and get a scan mux when the chains are stitched" % len(asynchronous))
+    notes.append("%d flops keep an asynchronous reset and stay off the chains" % len(asynchronous))
 check(not plain, "%d flops have no scan twin and are no synchronizer first stage (%s)"
       % (len(plain), " ".join(sorted(inst.getName() for inst in plain)[:4])))
 stitched = [inst for inst in scan if inst.findITerm("SI").getNet() is not None]

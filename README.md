@@ -9,8 +9,16 @@ a 16-bank sample memory of `fakeram7_256x32` SRAMs with its conflict arbiter and
 ![vbp_top routed in top run 16, cells coloured by unit as the legend names them, with the eight tiles and sixteen SRAMs in grey](runs/top-r16-route.png)
 ![vbp_tile routed in top run 16's build (as tile run 12), cells coloured by unit](runs/tile-r16-route.png)
 
-The RTL is frozen at commit d439dd4, the last functional change. `make signoff` takes both levels to GDS and runs the
-sign-off and the project's own scripts. Release 1.0 is top run 16 (runs/top-r16), a `make signoff` from a clean checkout
+The ring node changed after release 1.0, at commit 79fa2d3: it drops the words after a gap of any length inside a frame,
+and its view of the core reset clears asynchronously with `rst_n`, so it refuses writes from the fall of `rst_n` and
+sees a core reset shorter than a `ring_clk` cycle. The same repairs budget the ends of scan chain 0 against
+`ring_clk`, repair shift hold with the shift constraints alone, run the floorplan and scan check on the top and add hold
+at SS to flat timing. Top run 17 (runs/top-r17) lays the repaired design out from a clean build. Its tile gives
+SIGNOFF PASS (28 checks) at setup +38.7 ps and hold +6.7 ps, as in release 1.0. The top had not finished its layout
+when this commit landed, so the top's sign-off at the repaired RTL is open (`signoff/pending`), and the figures of the
+top below are release 1.0's.
+
+`make signoff` takes both levels to GDS and runs the sign-off and the project's own scripts. Release 1.0 is top run 16 (runs/top-r16), a `make signoff` from a clean checkout
 and an empty build folder, started at commit 834f539 and continued in the same build at commit 5616933, which adds the
 timing ECO stage, and at commit 5c133d1, whose final stage and hand-off constraints read the SDC after the extracted
 parasitics. The stamps reran every stage whose inputs a commit changed, and at 5c133d1 the final databases came out byte
@@ -138,13 +146,16 @@ around the testbench in Verilator (`make latency`).
     make signoff
 
 rebuilds both levels from a clean checkout to GDS and runs `signoff run` at each level, then the project's own scripts:
-the scan shift through every chain at both levels (`scan-shift`, `top-scan-shift`), flat timing at SS and FF in both
-modes (`flat-timing`), insertion delay and skew from the `clk` port to every flop and SRAM clock pin (`clock-tree`), the
+the scan shift through every chain at both levels (`scan-shift`, `top-scan-shift`), flat timing in both modes, setup at
+SS and hold at SS and FF (`flat-timing`), insertion delay and skew from the `clk` port to every flop and SRAM clock pin (`clock-tree`), the
 power ratios of the idle, two_lane and workload runs on the final netlists at SS (`power-ratios`, with `POWER_CORNER=TT` for the typical corner), the checks of gated flops,
-SLVT share, channels and tile utilization (`checks`), the reset simulation and the latencies (`latency`). It takes
+SLVT share, channels, tile utilization and the floorplan and scan check on the top's placed and final databases
+(`checks`), the reset simulation and the latencies (`latency`). It takes
 several hours. The project's scripts are shown to fail on a bad input by `make check-faults`, `make timing-faults`,
 `make power-faults`, `make power-doc-faults`, `make handoff-faults` and `make pin-table-faults` (the abstract with
-`rst_n` moved off the edge), all on top run 16's build at commit 5c133d1.
+`rst_n` moved off the edge), all on top run 16's build at commit 5c133d1. `make check-faults` also shows the floorplan
+check failing on the placed top of top run 17 with `clk` moved to the west edge, at commit 5018be1 (and the check
+passes on the placed top itself).
 
 Other targets: the stages of each level (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`,
 `tile-views`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`), `make pictures`, `make handoff` (the views for chip integration in build/handoff, each read back by its tool), `make pin-table` (the table of the top's pins in the integration notes, written from the top's abstract), `make power-doc` (doc/power.rst from the reports of `power-ratios` at SS and at TT for reference, both on one simulation of each run, with `POWER_FINAL` naming the folder of the final netlists and parasitics, `POWER_RUN` their run and `POWER_COMMIT` their commit; `make power-doc-faults` shows its generator failing on a cut-off log, a missing report section, groups that miss the totals, a TT log that read other activity and a judged log at TT), `make cases`
