@@ -289,8 +289,9 @@ Timing
 ------
 
 Sign-off times each level in both modes at every corner, and the project's flat timing reads both netlists together
-with sign-off's parasitics (``make flat-timing``). The worst slack of each check in top run 16 is listed below. The
-tile's figures are those of tile run 12, which the tile of top run 16 repeats.
+with sign-off's parasitics (``make flat-timing``), with setup at SS and hold at SS and FF. The worst slack of each check
+in top run 16 is listed below. Flat timing did not time hold at SS then, and has not timed it on a layout since. The
+tile's figures are those of tile run 12, which the tiles of top runs 16 and 17 repeat.
 
 .. list-table:: Worst slack, top run 16
    :header-rows: 1

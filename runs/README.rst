@@ -299,6 +299,16 @@ record says otherwise. Each run has a record in this folder.
      - 0
      - 0
      - 7,002.7 of cells (sign-off), die 92,141
+   * - top-r17
+     - 2a652b4 (tile), 5df63f2 (top through placement), 10c06f9 (top from the clock tree), clean build
+     - vbp_top
+     - STAGE_ROW (tile SIGNOFF PASS)
+     - -31.2 (global route)
+     - -0.181
+     - +3.0 (FF, global route)
+     - 0
+     - not reached
+     - 64,274 (70%, after the clock tree)
 
 Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their
 netlists are not kept. Hold, overflow and DRC count come from the clock tree and routing stages. Tile run 9's DRC count

@@ -42,7 +42,7 @@ of top run 16 below came out the same when `make signoff` ran again in the same 
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 850 MHz (1176 ps) | tile: sign-off setup +38.7 ps (SS) and hold +6.7 ps (FF) in both modes; top: sign-off setup +32.0 ps (SS) and hold +8.5 ps (SS) and +9.7 ps (FF) in both modes, after the threshold-voltage and timing ECOs; flat timing through both levels with sign-off's parasitics: func setup +28.7 ps (SS), hold +6.7 ps (FF) in both modes, shift setup +4,436.2 ps | runs/top-r16 | 5616933 |
+| Core clock | 850 MHz (1176 ps) | tile: sign-off setup +38.7 ps (SS) and hold +6.7 ps (FF) in both modes; top: sign-off setup +32.0 ps (SS) and hold +8.5 ps (SS) and +9.7 ps (FF) in both modes, after the threshold-voltage and timing ECOs; flat timing through both levels with sign-off's parasitics: func setup +28.7 ps (SS), hold +6.7 ps (FF) in both modes, shift setup +4,436.2 ps. Flat hold at SS, added with the repairs, has not run yet | runs/top-r16 | 5616933 |
 | Complex multiply-accumulates a cycle | 8 | 8 (`FIGURE cmac_per_cycle`, bench run test=workload; sign-off's `bench_cmac_per_cycle` and goals check) | runs/top-r16 | 5616933 |
 | Cells a tile | 22,000 (estimate) | 24,881 at synthesis with RF_ENTRIES 8 (sign-off's `synth_cells`, the same since tile run 6), 22,686 with buffers and ties aside | runs/tile-r06, runs/top-r16 | 2918e4c, 5616933 |
 | Cells of the top | 17,000 (estimate) | 39,868 at first synthesis, 35,029 by sign-off's count of the synthesized netlist (`synth_cells`, the same in top runs 12 and 16) and 31,706 cells with buffers and ties aside in sign-off's size check; the estimate is exceeded about twice over (architecture document, Cells and area) | runs/top-r01, runs/top-r16 | 8e01931, 5616933 |
@@ -56,7 +56,7 @@ of top run 16 below came out the same when `make signoff` ran again in the same 
 | Static IR drop | 3% per rail, shared in the limits as 0.5% for the tile and 2.5% for the top | tile: 0.15% on VDD and 0.23% on VSS; top: 1.25% on VDD and 1.29% on VSS, fed at the modeled bumps (sign-off's `ir` check) | runs/top-r16 | 5616933 |
 | Idle and two-lane power | 15% and 40% of full load | idle 13.2% and two lanes 37.6% of the workload's standard-cell power (48.84 mW), in windows between the testbench's `POWER MARK` lines, on the final netlists with their parasitics at SS (`make power-ratios`; SRAM power, an estimate, is left out, and the power summary gives TT for reference) | runs/top-r16 | 5616933 |
 | Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops; top: 16 chains of 45 to 2,065 flops through the tiles; shift passes through every chain of both final netlists and fails on a copy with two SI connections swapped (`make scan-shift top-scan-shift`) | runs/top-r16 | 5616933 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (28 checks), under `--release` too; top: SIGNOFF PASS (30 checks) in `make signoff` and under `--release`, once the record of sign-off was written again from this build (at 5616933 its plain run passed every check but that record) | runs/top-r16 | 5616933, 5c133d1 |
+| Sign-off | SIGNOFF PASS at both levels | release 1.0: tile SIGNOFF PASS (28 checks), under `--release` too; top SIGNOFF PASS (30 checks) in `make signoff` and under `--release`, once the record of sign-off was written again from this build (at 5616933 its plain run passed every check but that record). After the repairs: tile SIGNOFF PASS (28 checks, setup +38.7 ps, hold +6.7 ps); top not yet laid out (`signoff/pending`) | runs/top-r16, runs/top-r17 | 5616933, 5c133d1, 2a652b4 |
 
 ## Release 1.0
 
@@ -69,8 +69,8 @@ build. The record of sign-off (runs/signoff.csv) was written again from that bui
 | `vbp_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
 | `vbp_top` | SIGNOFF PASS, 30 checks (at 5616933: SIGNOFF OPEN on its record alone, until the record was written again) | SIGNOFF PASS, 30 checks |
 
-Open items: none in sign-off. `signoff/pending` is empty, and every target of the table above is met in top run 16.
-Weaknesses that stay open:
+Release 1.0 had no open item in sign-off, and every target of the table above is met in top run 16. The repaired
+design's top is open in `signoff/pending` until top run 17 reaches sign-off. Weaknesses that stay open:
 
 - Mutants: the default draw passes at both levels, with two survivors at the top and three in the tile's `all` class,
   argued from the RTL and not proved. Another draw (`--seed 1`) failed the tile's bar on the release's bench: 25 of 30
