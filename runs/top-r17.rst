@@ -55,6 +55,10 @@ later stages were not run again. The top's clock tree stage ran again, with the 
 Results
 -------
 
+.. image:: top-r17-place.png
+   :alt: vbp_top placed in top run 17, cells coloured by unit, with the tiles and SRAMs in grey
+
+
 The tile came out as tile run 12 and release 1.0's tile: the final stream and parasitics have the sizes of release 1.0's
 ``vbp_tile.gds`` and ``vbp_tile_*.spef`` (33,748,506 and 36,639,800 bytes), and sign-off gives the same figures.
 
