@@ -88,8 +88,6 @@ vbp_top_STREAMS := $(BUILD)/vbp_tile/final.gds $(SLVT_GDS) $(RVT_GDS)
 vbp_top_VT_ECO := 1
 # ps of setup kept on paths from input ports, whose budgets sign-off measures from another register
 vbp_top_VT_PORT_SETUP_MARGIN := 30
-# cells that sign-off's timing names for SLVT, one a line
-vbp_top_VT_LISTED := flow/vbp_top_vt_listed.txt
 # Timing ECO on the routed database after the swaps (flow/timing_eco.tcl): the resizer repairs paths within these
 # margins (ps, on the threshold-voltage ECO's extraction) and the nets that it changed are routed again. The setup margin
 # covers the flat timing's port budgets, which count from the mean of both levels' registers, 12.4 ps later on top run
