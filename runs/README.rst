@@ -302,12 +302,12 @@ record says otherwise. Each run has a record in this folder.
    * - top-r17
      - 2a652b4 (tile), 5df63f2 (top through placement), 10c06f9 (top from the clock tree), clean build
      - vbp_top
-     - STAGE_ROW (tile SIGNOFF PASS)
-     - -31.2 (global route)
-     - -0.181
-     - +3.0 (FF, global route)
+     - detailed route, clean (tile SIGNOFF PASS)
+     - -34.9 (detailed route)
+     - -0.238
+     - -0.2 (FF, detailed route)
      - 0
-     - not reached
+     - 0
      - 64,274 (70%, after the clock tree)
 
 Runs marked "working tree" were made while the RTL was still being written, before the flow's first commit; their

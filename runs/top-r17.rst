@@ -96,11 +96,21 @@ The tile came out as tile run 12 and release 1.0's tile: the final stream and pa
    * - Global route stage, wall time
      - 41 minutes
      - about 23 minutes, 17 of them in the stage's own session
+   * - Detailed route: violations, time (12 threads)
+     - none in the 32nd iteration, 1 hour 39 minutes
+     - none in the 23rd iteration, 1 hour 17 minutes (18,915 after the first, 38 after the sixth), 574,731 vias
+   * - Detailed route stage: setup SS, hold FF
+     - not recorded
+     - -34.9 ps (TNS -0.238 ns), -0.2 ps, no antenna violation
 
 Open
 ----
 
-- The top's sign-off at the repaired RTL. STAGE_REACHED
+- The top's sign-off at the repaired RTL. Top run 17 had routed the top clean and started the threshold-voltage ECO
+  when this record was written; that ECO, the timing ECO, the final stage and sign-off are still to run.
+- The threshold-voltage ECO first stopped on the list of cells that top run 9's sign-off had named for SLVT, whose
+  names belong to release 1.0's placement. The list left the flow at commit 1b58dfd and is kept in ``eco/``, as used
+  at commit 5c133d1; the timing ECO repairs such port paths within its setup margin.
 - Flat timing with hold at SS, the flat clock tree, power ratios, the top's scan shift and the floorplan check on the
   top's final database wait for the top's final stage.
 - The global route stage's sink report (``reports/5_1_grt_trunk.txt``) is written after the shift constraints are
