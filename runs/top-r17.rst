@@ -102,12 +102,19 @@ The tile came out as tile run 12 and release 1.0's tile: the final stream and pa
    * - Detailed route stage: setup SS, hold FF
      - not recorded
      - -34.9 ps (TNS -0.238 ns), -0.2 ps, no antenna violation
+   * - Threshold-voltage ECO, on its extraction: before
+     - setup -62.0 ps, hold -5.6 ps
+     - setup -5.2 ps, hold -4.7 ps
+   * - Threshold-voltage ECO: after
+     - setup -2.2 ps, hold -1.9 ps
+     - setup 0.0 ps or better, hold -1.3 ps in func and +10.9 ps in shift (623 cells swapped: 33 and 6 slew drivers to
+       SLVT, 524 cells and 60 launching registers to RVT)
 
 Open
 ----
 
-- The top's sign-off at the repaired RTL. Top run 17 had routed the top clean and started the threshold-voltage ECO
-  when this record was written; that ECO, the timing ECO, the final stage and sign-off are still to run.
+- The top's sign-off at the repaired RTL. Top run 17 had routed the top clean, passed the threshold-voltage ECO and
+  started the timing ECO when this record was written; the timing ECO, the final stage and sign-off are still to run.
 - The threshold-voltage ECO first stopped on the list of cells that top run 9's sign-off had named for SLVT, whose
   names belong to release 1.0's placement. The list left the flow at commit 1b58dfd and is kept in ``eco/``, as used
   at commit 5c133d1; the timing ECO repairs such port paths within its setup margin.
