@@ -109,12 +109,16 @@ The tile came out as tile run 12 and release 1.0's tile: the final stream and pa
      - setup -2.2 ps, hold -1.9 ps
      - setup 0.0 ps or better, hold -1.3 ps in func and +10.9 ps in shift (623 cells swapped: 33 and 6 slew drivers to
        SLVT, 524 cells and 60 launching registers to RVT)
+   * - Timing ECO, on the same extraction, before its routing
+     - setup +32.2 ps, hold +9.8 ps (+12.8 ps in shift), after routing
+     - setup +28.6 ps, hold +6.2 ps in func and +10.9 ps in shift (10 hold buffers, 136 nets to route again)
 
 Open
 ----
 
 - The top's sign-off at the repaired RTL. Top run 17 had routed the top clean, passed the threshold-voltage ECO and
-  started the timing ECO when this record was written; the timing ECO, the final stage and sign-off are still to run.
+  was routing the timing ECO's 136 nets when this record was written; that routing, the final stage and sign-off are
+  still to run.
 - The threshold-voltage ECO first stopped on the list of cells that top run 9's sign-off had named for SLVT, whose
   names belong to release 1.0's placement. The list left the flow at commit 1b58dfd and is kept in ``eco/``, as used
   at commit 5c133d1; the timing ECO repairs such port paths within its setup margin.
