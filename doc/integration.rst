@@ -9,24 +9,20 @@ to 15), and ``clk`` enters at the middle of the north edge. The deframer is best
 the control processor to the east. The outline is 375.84 x 245.16 um, set from the tile's as described under Floorplan
 in the Architecture document.
 
-The views and figures below are those of top run 16, the release build, whose tile is that of tile run 12, unless a
-figure names another run. The Timing section gives top run 17, the layout of the ring node, constraints and flow as
-repaired after the release, in which both levels also give SIGNOFF PASS (the top with 30 checks in a plain run). Every target of the block is met in that run, and both levels give SIGNOFF PASS under
-``signoff run --release``, the tile with 28 checks and the top with 30, among them slack on all 42 items, DRC, LVS, IR
-drop, mutants and goals. The top's plain run in ``make signoff`` at commit 5616933 was left open by its record check
-alone, because the figures had moved from those recorded for top_r12, and the record was written again with
-``--record``. ``make signoff`` ran again in the same build at commit 5c133d1, whose final stage and hand-off
-constraints read the SDC after the extracted parasitics, and both levels then gave SIGNOFF PASS in it and under
-``--release`` with the same figures.
+The views and figures below are those of top run 17, the build from which ``make handoff`` writes the views, at both
+levels. In that build the tile gives SIGNOFF PASS with 28 checks. The top gives SIGNOFF PASS with 30 checks in a plain
+run, after ``signoff run --record`` wrote the record of sign-off from the same build; in ``make signoff`` its step
+failed on ``record`` alone. ``signoff run --release`` has not been run on this build. Every target of the block is met
+in it.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases into ``build/handoff`` and reads each one
 back with the tool that would use it. A ``MANIFEST`` lists every file with its size, SHA-256 checksum and the commit
-it was built from. In top run 16 it wrote the 22 files below at commit 5c133d1, and every read-back passed.
+it was built from. It wrote the 22 files below at commit 4f25f67, and every read-back passed.
 
-.. list-table:: Hand-off views of top run 16
+.. list-table:: Hand-off views of top run 17
    :header-rows: 1
    :widths: 22 56 22
 
@@ -37,29 +33,29 @@ it was built from. In top run 16 it wrote the 22 files below at commit 5c133d1, 
      - Streams. The top's stream contains the tile's layout, placed eight times. The kit has no layout for
        ``fakeram7_256x32``, so its 16 instances are empty cells, which the SRAM's own stream must fill by name before
        the chip's DRC and LVS
-     - 126,473,296 and 33,748,506
+     - 125,127,810 and 33,748,506
    * - ``vbp_top.v``, ``vbp_tile.v``
      - Netlists without supply pins, for timing and simulation, with the scan chains stitched. The top's netlist holds
        the tiles (``u_tile0`` to ``u_tile7``) and the SRAMs as cells
-     - 9,332,920 and 4,070,872
+     - 9,289,315 and 4,070,872
    * - ``vbp_top.pg.v``, ``vbp_tile.pg.v``
      - Netlists with supply pins, for LVS. Fill, decap and tap cells are left out of both netlists
-     - 10,726,282 and 4,842,574
+     - 10,673,797 and 4,842,574
    * - ``vbp_top_{SS,TT,FF}.spef``, ``vbp_tile_{SS,TT,FF}.spef``
      - Parasitics of one level each, the top's ending at the tile pins. ASAP7 has one set of extraction rules, so the
        three files of a level are the same
-     - 95,395,499 each and 36,639,800 each
+     - 93,440,103 each and 36,639,800 each
    * - ``vbp_top.func.sdc``, ``vbp_top.shift.sdc``
      - The top's constraints of each mode, standing alone: port budgets written as numbers against their reference
        registers and nothing sourced
-     - 194,087 and 183,346
+     - 181,397 and 180,387
    * - ``vbp_top.lef``
      - The top's abstract: signal pins, obstructions on M1 to M7 over the whole outline, and the VDD and VSS straps on
        M8 and M9 as supply pins (see Pins and Power)
      - 77,882
    * - ``vbp_top_{SS,TT,FF}.lib``
      - The top's timing model in ``func``, one corner written in each session and without driving cells
-     - 328,443, 327,873 and 327,654
+     - 328,606, 328,036 and 327,824
    * - ``vbp_tile.lef``
      - The tile's abstract, as the top was built with it
      - 33,303
@@ -99,12 +95,12 @@ of the tile's Liberty model, while the tile's views add the inside of the tiles.
      - 
      - ``vbp_top.gds``, once the SRAM's stream is merged
 
-Both timing uses read the SDC of the mode. Read with the top's netlist and SPEF in top run 16, the SDC alone gave the
-same worst slack as the flow's own session in each mode, as listed below. The flow's session times SS and FF together
+Both timing uses read the SDC of the mode. Read with the top's netlist and SPEF, the SDC alone gives the same worst
+slack as the flow's own session in each mode, as listed below. The flow's session times SS and FF together
 and resolves each port budget against one register for both corners, after reading the extracted parasitics, while
 sign-off resolves it at each corner alone; sign-off's figures are given under Timing.
 
-.. list-table:: SDC read back against the flow's session, top run 16
+.. list-table:: SDC read back against the flow's session, top run 17
    :header-rows: 1
    :widths: 40 30 30
 
@@ -112,17 +108,17 @@ sign-off resolves it at each corner alone; sign-off's figures are given under Ti
      - SDC read back
      - Flow's session
    * - ``func`` setup, SS
-     - 31.97 ps
-     - 31.97 ps
+     - 28.30 ps
+     - 28.30 ps
    * - ``func`` hold, FF
-     - 9.74 ps
-     - 9.74 ps
+     - 6.12 ps
+     - 6.12 ps
    * - ``shift`` setup, SS
-     - 4,477.66 ps
-     - 4,477.66 ps
+     - 4,518.80 ps
+     - 4,518.80 ps
    * - ``shift`` hold, FF
-     - 12.83 ps
-     - 12.83 ps
+     - 10.95 ps
+     - 10.95 ps
 
 The top's Liberty model times the tiles through the tile's, so it leaves out paths inside a tile. In ``shift``, OpenSTA
 with the kit's libraries passes no clock edge through a clock gate whose enable is held high, so the registers behind
@@ -135,8 +131,8 @@ The signal pins lie in the band between the tile rows, on M4 on the west and eas
 middle of the north edge. Each pin is 0.24 um deep and 0.024 um wide and sits on a routing track of its layer. The
 south edge has no pins. In the table, order counts from the south end of the west and east edges and from the west end
 of the north edge, and each bus lists its bits in the order in which they are met. From and To give the centres of the
-first and last pin of a row along the edge, measured from the block's south-west corner. The abstract of top run 16
-has 417 signal pins (186 west, 230 east, 1 north) and is byte for byte that of top run 12.
+first and last pin of a row along the edge, measured from the block's south-west corner. The abstract has 417 signal
+pins (186 west, 230 east, 1 north).
 
 .. include:: vbp_top_pins.rst
 
@@ -145,7 +141,7 @@ Keep-out and blockages
 
 The block's layout reaches its outline on every side. Standard cells and the M1 and M2 rails of the band run to the
 west and east edges, the tiles abut the north and south edges, and the M8 and M9 straps span the whole outline. The M9
-straps run 0.009 um past the north and south edges in the stream, and the LEF clips them to the outline (top run 16).
+straps run 0.009 um past the north and south edges in the stream, and the LEF clips them to the outline.
 The chip must therefore leave a ring 2 um wide around the outline free of its own cells and of its wires on M1 to M9,
 except for the wires that enter the block's signal pins. The 2 um is the keep-out that the block keeps around its own
 tiles and SRAMs, and twice the widest spacing rule of the technology LEF (1.0 um between wide M8 or M9 wires).
@@ -183,38 +179,37 @@ rows together with their run.
    * - ``clk``
      - SS
      - 29,052
-     - 474.4 to 549.0 ps
-     - 74.6 ps
-     - top run 16
+     - 465.8 to 535.7 ps
+     - 69.9 ps
+     - top run 17
    * - ``clk``
      - TT
      - 29,052
-     - 352.9 to 421.9 ps
-     - 69.0 ps
-     - top run 16
+     - 344.6 to 413.4 ps
+     - 68.7 ps
+     - top run 17
    * - ``clk``
      - FF
      - 29,052
-     - 284.4 to 351.7 ps
-     - 67.3 ps
-     - top run 16
+     - 274.7 to 343.8 ps
+     - 69.1 ps
+     - top run 17
    * - ``ring_clk``
      - SS
-     - 50
-     - 127.3 to 130.4 ps
-     - 3.1 ps
-     - top run 16
+     - 51
+     - 127.8 to 130.7 ps
+     - 3.0 ps
+     - top run 17
    * - ``ring_clk``
      - FF
-     - 50
-     - 73.7 to 75.9 ps
-     - 2.2 ps
-     - top run 16
+     - 51
+     - 74.0 to 77.2 ps
+     - 3.2 ps
+     - top run 17
 
-The insertion delay of ``clk`` meets its limit with 46.0 ps to spare at SS, and its skew with 25.4 ps. Both trees are
-those rebuilt after top run 12, whose skew of 100.0 ps at SS missed the limit by less than 0.05 ps. The tile's flops
-now spread over 33.7 ps at SS on sign-off's parasitics (tile run 12), against 62 ps in tile run 11. Sign-off's clock
-slew of the top is 54.3 ps at TT against its limit of 60 ps.
+The insertion delay of ``clk`` meets its limit with 59.3 ps to spare at SS, and its skew with 30.1 ps. Inside each
+tile the flops spread over 31.7 ps at SS. Sign-off's clock slew of the top is 47.3 ps at TT against its limit of
+60 ps.
 
 Port budgets
 ------------
@@ -275,13 +270,14 @@ registers see the same clock arrival. The derivation is under Port budgets in th
      - 10 ns
      - ``ring_clk``
 
-In top run 16 the mean clock arrival is 511.8 ps after the ``clk`` pin at SS, 384.1 ps at TT and 311.5 ps at FF, and
-128.8 ps, 94.3 ps and 75.1 ps after the ``ring_clk`` pin (sign-off's figures). The registers on ``clk`` port paths lie
-within 25.5 ps of the mean at SS, 19.1 ps at TT and 20.6 ps at FF (sign-off's port skew, against a limit of 58.8 ps).
+The mean clock arrival at the port registers is 494.6 ps after the ``clk`` pin at SS, 368.8 ps at TT and 297.4 ps at
+FF, and 129.6 ps, 94.9 ps and 75.8 ps after the ``ring_clk`` pin (sign-off's figures). The 975 registers on ``clk``
+port paths lie within 18.7 ps of the mean at SS, 14.1 ps at TT and 13.6 ps at FF (sign-off's port skew, against a
+limit of 58.8 ps).
 The hand-off SDC writes the reference with ``-reference_pin`` as one register whose clock arrives nearest the mean at SS
 and FF together, chosen on the extracted parasitics of both corners: in ``func``
-``u_arbiter/g_return[2].u_return/read_taken`` for ``clk`` and ``u_ring/write_data[2]`` for ``ring_clk``, and in
-``shift`` ``u_llr_out/read_pointer[18]`` and ``u_ring/write_request``. Sign-off chooses its reference at each corner on
+``u_arbiter/g_slot[4].write_q`` for ``clk`` and ``u_ring/write_request`` for ``ring_clk``, and in ``shift``
+``u_sequencer/element_done`` and ``u_ring_reset_hold.stage1``. Sign-off chooses its reference at each corner on
 its own, so the two can name different registers; the worst slacks under Hand-off views show how close they come. The
 resets are bounded differently, by a maximum delay of one period from the pin and without a hold check, because they
 assert asynchronously and are released through a synchronizer.
@@ -291,8 +287,7 @@ Timing
 
 Sign-off times each level in both modes at every corner, and the project's flat timing reads both netlists together
 with sign-off's parasitics (``make flat-timing``), with setup at SS and hold at SS and FF. The worst slack of each check
-in top run 17, the layout of the repaired design, is listed below. The tile's figures are those of tile run 12, which
-the tiles of top runs 16 and 17 repeat.
+is listed below, the tile's from its own sign-off in the same build.
 
 .. list-table:: Worst slack, top run 17
    :header-rows: 1
@@ -352,27 +347,14 @@ An empty cell is a figure that the run does not give. The top's worst setup path
 (``u_arbiter/g_skid[2].g_lane[0].u_lane_gate.u_icg/ENA``), and its worst hold path at FF from
 ``u_llr_out/g_row[1].pairs[79]`` to ``u_llr_out/held[0][159]``. The tile's worst setup path runs from
 ``u_agu/setup_cycle[7]`` to ``u_agu/position[11]``. In flat timing the worst setup path at SS runs from ``llr_tready``
-to the enable of ``u_sequencer/u_track_gate`` (below), the worst hold path at FF from
+to the enable of ``u_sequencer/u_track_gate``, the worst hold path at FF from
 ``u_arbiter/g_return[1].u_return/rsp_data[17]`` into ``u_tile1/u_lane_ctrl/load_data[17]``, and the worst hold path at
-SS lies inside each tile (``u_agu/setup_cycle[11]`` to the scan input of ``u_agu/step_size[4]``). In top run 16, release
-1.0, sign-off gave the top setup +32.0 ps and hold +8.5 ps (SS) and +9.7 ps (FF), and flat timing setup +28.7 ps and
-hold +6.7 ps (FF); flat timing did not time hold at SS then.
+SS lies inside each tile (``u_agu/setup_cycle[11]`` to the scan input of ``u_agu/step_size[4]``).
 
-The port path from ``llr_tready`` into the clock-gate enables of the LLR output was the block's tightest. It had
-+1.0 ps of setup slack at SS in flat timing in top run 12, and it missed by 4.9 ps in sign-off in top run 15. The clock
-pins of those gates arrived at 301 ps (SS), while the budget of ``llr_tready`` counted from the mean arrival of the port
-registers, 541.9 ps, and a hold buffer on the port's trunk (HB4xp67, 66.5 ps) delayed every branch of the net. The
-timing ECO of top run 16 (``flow/timing_eco.tcl``) changed five cells on the routed top:
-
-- The hold buffer ``hold16905`` on the trunk was resized to a BUFx4.
-- The NOR2x2 ``u_llr_out/_17634_`` was resized.
-- A new SLVT BUFx8, ``clone16906``, took part of the load.
-- Two new hold buffers, ``u_llr_out/hold16907`` and ``u_llr_out/hold16908``, went onto the branches that need hold.
-
-84 nets were routed again. On the ECO's own timing the top went from setup −2.2 ps at SS and hold −1.9 ps at FF to
-setup +32.2 ps and hold +9.8 ps in ``func`` (+12.8 ps in ``shift``). The path is no longer the worst of the top in
-sign-off. In top run 17 it is again the worst setup path of flat timing, at +14.1 ps into ``u_sequencer/u_track_gate``,
-while sign-off's worst at SS lies elsewhere (+28.3 ps). The decoder must still keep to its 590 ps budget.
+The port path from ``llr_tready`` is the tightest through both levels. Its budget counts from the clock arrival at the
+reference register, 547.2 ps at SS on that path, while the clock pin of ``u_sequencer/u_track_gate`` is reached at
+281.8 ps, earlier in the tree, as are those of the LLR output's clock gates that the port also reaches. The decoder must
+therefore keep to its 590 ps budget.
 
 Resets
 ------
@@ -436,7 +418,7 @@ The block has one supply pair, VDD and VSS, always on. Its supply pins are the M
 3.6 um on both layers. Below them the block's own M7 straps and macro grids carry the supply down to the rails, the
 tiles and the SRAMs, and the chip has no access to those.
 
-.. list-table:: Supply straps of vbp_top, top run 16
+.. list-table:: Supply straps of vbp_top
    :header-rows: 1
    :widths: 10 18 12 14 26 20
 
@@ -477,31 +459,32 @@ measured to use. Sign-off computes the drop at 0.7 V with the workload's power a
    :widths: 10 22 22 22 24
 
    * - Rail
-     - Top (top run 16)
-     - Tile (tile run 12)
+     - Top
+     - Tile
      - Inside the block
      - Left outside the block
    * - VDD
-     - 1.25% (8.73 mV)
+     - 2.18% (15.3 mV)
      - 0.15% (1.08 mV)
-     - 1.40% (9.81 mV)
-     - 1.60% (11.2 mV)
+     - 2.34% (16.3 mV)
+     - 0.66% (4.65 mV)
    * - VSS
-     - 1.29% (9.01 mV)
+     - 1.79% (12.5 mV)
      - 0.23% (1.61 mV)
-     - 1.52% (10.6 mV)
-     - 1.48% (10.4 mV)
+     - 2.02% (14.1 mV)
+     - 0.98% (6.87 mV)
 
-Sign-off's limits are 2.5% for the top and 0.5% for the tile. The block's share adds the worst point of each
-level, wherever it lies, so it is an upper bound. VSS is the worse rail, and on it the chip is left 3% − 1.29% −
-0.23% = 1.48% (10.4 mV) outside the block, against 1.60% (11.2 mV) on VDD. A later run that uses more of its share
-leaves the chip less.
+Sign-off's limits are 2.5% for the top and 0.5% for the tile. The top's worst point on both rails lies at the clock
+buffer ``delaybuf_21_clk``, at (134.4, 114.2) um. The block's share adds the worst point of each level, wherever it
+lies, so it is an upper bound. VDD is the worse rail, and on it the chip is left 3% − 2.182% − 0.154% = 0.664%
+(4.65 mV) outside the block, against 0.982% (6.87 mV) on VSS. A later build that uses more of its share leaves the
+chip less.
 
-In sign-off's workload run of top run 16 (TT) the block draws 125.2 mW, with each SRAM taken at its Liberty view's
-power plus the specification's 2.0 mW, and the IR-drop analysis uses the same figures: 9.5 mW in the top's own
-cells, 44.3 mW in the eight tiles at 5.54 mW each and 71.4 mW in the SRAMs (39.4 mW from the Liberty view and
-32.0 mW added). The power summary gives the standard-cell power of the workload, idle and two-lane loads at SS and
-TT, with the SRAM figures marked as estimates. ``make handoff`` does not copy that summary into the views.
+In sign-off's workload run (TT) the block draws 125.1 mW, with each SRAM taken at its Liberty view's power plus the
+specification's 2.0 mW, and the IR-drop analysis uses the same figures: 9.3 mW in the top's own cells, 44.3 mW in the
+eight tiles at 5.54 mW each and 71.4 mW in the SRAMs (39.4 mW from the Liberty view and 32.0 mW added). The power
+summary gives the standard-cell power of the workload, idle and two-lane loads at SS and TT, with the SRAM figures
+marked as estimates. ``make handoff`` does not copy that summary into the views.
 
 Test
 ----
@@ -509,10 +492,10 @@ Test
 Scan is full. The block has 16 chains from ``scan_in`` to ``scan_out``, built per clock domain and stitched after
 placement. Chain 0 holds the ring node's flops on ``ring_clk``, and chains 1 to 15 are on ``clk`` and thread the 32
 chains of the tiles with the top's own flops. The ports of chains 0 to 7 are on the west edge and those of chains 8 to
-15 on the east. The lengths below are those of ``reports/scan_chains.txt`` in the top's build (top run 16), counted in
-flops, lockup latches aside.
+15 on the east. The lengths below are those of ``reports/scan_chains.txt`` in the top's build, counted in flops,
+lockup latches aside.
 
-.. list-table:: Scan chains of vbp_top, top run 16
+.. list-table:: Scan chains of vbp_top, top run 17
    :header-rows: 1
    :widths: 12 12 46 14 16
 
@@ -544,15 +527,16 @@ flops, lockup latches aside.
 
 Each scan flop takes the previous one's inverted output, so a chain of odd length inverts the data it shifts. Where a
 chain passes between the top's clock tree and a tile's, a lockup latch (31 in all, DLLx1 to DLLx3 after sizing) clocked
-from the launching side holds its bit for half a cycle. The two stages of each reset synchronizer that clear
-asynchronously and the first stage of every synchronizer are not scanned, 9 flops in all.
+from the launching side holds its bit for half a cycle. Both stages of each synchronizer that clears asynchronously
+(the two reset synchronizers and the ring node's view of the core reset) and the first stage of each of the four other
+synchronizers are not scanned, 10 flops in all.
 
 In shift both clocks run at 100 MHz, and ``scan_en`` and ``test_mode`` are held high for the whole shift.
 ``scan_en`` opens every clock gate, and ``test_mode`` takes both resets straight from their pins, past the
 synchronizers, so ``rst_n`` and ``ring_rst_n`` must be held high as well. Only ``func`` and ``shift`` are constrained
 modes of the block, so capture has no constraints of its own. In functional operation the chip must hold ``scan_en``
 and ``test_mode`` low. ``make top-scan-shift`` shifts through all 16 chains of the final netlist and fails on a copy
-with two scan inputs exchanged (top run 16). The tile's own scan shift passes through its four chains of 688 or 689
+with two scan inputs exchanged. The tile's own scan shift passes through its four chains of 688 or 689
 flops and fails on such a copy as well.
 
 Estimates and unchecked items
@@ -563,19 +547,17 @@ figure that involves the SRAMs is an estimate.
 
 - Timing through the SRAMs comes from the typical view at every corner, with 10% early and late derates on its cells.
 - Sign-off takes each SRAM at its Liberty view's power plus the specification's 2.0 mW, and so do the block's
-  125.2 mW and the IR drop under Power. The power summary lists the SRAMs both ways and leaves them out of the power
+  125.1 mW and the IR drop under Power. The power summary lists the SRAMs both ways and leaves them out of the power
   ratios.
-- The 16 SRAM cells of ``vbp_top.gds`` are empty. Sign-off's DRC and LVS (top run 16) took them as their LEF pins, so
+- The 16 SRAM cells of ``vbp_top.gds`` are empty. Sign-off's DRC and LVS took them as their LEF pins, so
   the inside of an SRAM is first checked at the chip, once the SRAM's stream is merged.
 
-In top run 16 sign-off's DRC found all 258 rules clean at both levels, and the top's LVS was clean. As sign-off's
-release run of the top notes, these layout checks cover less than a full deck, in these ways:
+Sign-off's DRC found all 258 rules clean at both levels, and the top's LVS was clean. As sign-off's notes say, these
+layout checks cover less than a full deck, in these ways:
 
-- DRC ran its 258 rules on 190 of the die's 950 windows, drawn by sign-off, and did not judge the 242,005 markers in
-  the 20 rules that stock blocks break as well. Seven more draws (``--seed`` 1 to 7) were clean as well. Together
-  the eight reached at least 435 windows, 336 of the 502 that do not lie wholly inside a tile. The tile's four
-  draws reached at least 58 of its 81 windows (Review draws, in the record of top run 16). The rest has not been
-  checked.
+- DRC ran its 258 rules on the windows of sign-off's default draw, 190 of the top's 950 and 36 of the tile's 81, and
+  did not judge the markers in the rules that stock blocks break as well: 240,892 in 17 rules at the top and 9,273 in
+  14 at the tile. No draw with another seed (``--seed``) has been run on this build. The rest has not been checked.
 - ASAP7 has no LVS deck. The stream's metal and vias were traced to the cells' pins with no device extracted, and the
   tiles were traced to their pins without their inside, which the tile's own sign-off covers.
 - The kit has no antenna rules, so antennas are not checked at either level.

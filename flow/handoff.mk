@@ -157,7 +157,7 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) flow/handoff_manifest.py
 # The pin table of the integration notes, from the top's abstract. PIN_TABLE_RUN is printed in the table and changes
 # with the views that are handed over.
 PIN_TABLE_LEF := $(HANDOFF)/vbp_top.lef
-PIN_TABLE_RUN := top run 16
+PIN_TABLE_RUN := top run 17
 
 pin-table: doc/vbp_top_pins.rst
 

@@ -217,6 +217,14 @@ The tile came out as tile run 12 and release 1.0's tile: the final stream and pa
 Read back by OpenSTA, the top's constraints give the flow's worst figures to within 0.02 ps (func setup +28.30 ps at
 SS, hold +6.12 ps at FF; shift setup +4,518.80 ps, hold +10.95 ps). The top's abstract is byte for byte release 1.0's.
 
+At commit e0de0e6 the power measurement ran again on this build's final netlists and parasitics, from a clean tree
+(``make build/power/SS/power_ratios.log build/power/TT/power_ratios.log POWER_FINAL=/var/cache/vbp-main``, the build
+folder named by its absolute path so that no stage rule applies). The simulation gave the same activity files as in
+``make signoff`` (SHA-1 d0da74eb8c2ba4a7, 827618ad8d3ffcd0 and 02b27660bd356b27) and the same ratios at SS, idle 13.2%
+and two lanes 37.6% of 48.75 mW; at TT they are 6.0% and 32.4% of 56.32 mW. ``make power-doc POWER_RUN=top-r17
+POWER_COMMIT=5522162`` wrote the power summary from those reports. The pin table was written again from this build's
+abstract with the run named as top run 17; only its run name changed.
+
 Open
 ----
 

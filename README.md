@@ -9,37 +9,21 @@ a 16-bank sample memory of `fakeram7_256x32` SRAMs with its conflict arbiter and
 ![vbp_top routed in top run 17, cells coloured by unit as the legend names them, with the eight tiles and sixteen SRAMs in grey](runs/top-r17-route.png)
 ![vbp_tile routed in top run 16's build (as tile run 12, which top run 17's tile repeats), cells coloured by unit](runs/tile-r16-route.png)
 
-The ring node changed after release 1.0, at commit 79fa2d3: it drops the words after a gap of any length inside a frame,
-and its view of the core reset clears asynchronously with `rst_n`, so it refuses writes from the fall of `rst_n` and
-sees a core reset shorter than a `ring_clk` cycle. The same repairs budget the ends of scan chain 0 against
-`ring_clk`, repair shift hold with the shift constraints alone, run the floorplan and scan check on the top and add hold
-at SS to flat timing. Top run 17 (runs/top-r17) laid the repaired design out in a `make -j2 signoff` from an empty
-build folder, and its figures are the ones in the table below. Both levels give SIGNOFF PASS: the tile with 28 checks,
-the top with 29 under `--record` (the record's figures moved with the repairs, and `runs/signoff.csv` was written from
-that run) and with 30 in a plain run after it. In `make signoff` itself the top's step failed on `record` alone, before
-the record was written again; the layout stages ran in one build, at the commits that the run record names. Flat timing through both levels, now with hold at SS, the clock tree through
-both levels, the power ratios, scan shift through every chain, the reset simulation, the latencies and the floorplan
-and scan check on the top's final database all pass, and `signoff/pending` is empty. The list of cells that release
-1.0's threshold-voltage ECO took to SLVT by name, whose names belong to that layout, is kept in
-`eco/vbp_top_vt_listed.txt`; it ran at commit 5c133d1 and is outside the flow since 1b58dfd. `make handoff` wrote the
-hand-off views again from top run 17's build, and each read back passes (below).
+`make signoff` takes both levels from a clean checkout to GDS and runs the sign-off and the project's own scripts. The
+figures below are those of top run 17 (runs/top-r17), a `make -j2 signoff` from an empty build folder whose stages ran
+at the commits that its run record names. Both levels give SIGNOFF PASS in it, in both modes (`func`, `shift`) at
+every corner, with DRC, LVS and static IR drop: the tile with 28 checks in `make signoff`, and the top with 30 in a
+plain run after `signoff run --record` had written `runs/signoff.csv` from the same build. In `make signoff` itself the
+top's step failed on `record` alone, before the record was written. Flat timing and the clock tree through both levels,
+the power ratios, scan shift through every chain, the reset simulation, the latencies and the floorplan and scan check
+on the top all pass, every target below is met, and `signoff/pending` is empty. `make handoff` writes the hand-off
+views from this build (below).
 
-`make signoff` takes both levels to GDS and runs the sign-off and the project's own scripts. Release 1.0 is top run 16 (runs/top-r16), a `make signoff` from a clean checkout
-and an empty build folder, started at commit 834f539 and continued in the same build at commit 5616933, which adds the
-timing ECO stage, and at commit 5c133d1, whose final stage and hand-off constraints read the SDC after the extracted
-parasitics. The stamps reran every stage whose inputs a commit changed, and at 5c133d1 the final databases came out byte
-for byte as before. Both levels give SIGNOFF PASS in `make signoff` and under `signoff run --release`, in both modes
-(`func`, `shift`) at every corner, with DRC, LVS and static IR drop. Flat timing through both levels and the clock tree
-through both levels meet their limits, every target below is met, and `signoff/pending` is empty.
-
-The clock trees were rebuilt at their cause. Inside the tile, delay buffers whose whole subtree is late are taken out
-and early clock gates are padded (`flow/clock_trim.tcl`). At the top, late delay buffers and leaf pads come out, the
-tree is moved to the middle of the tiles' flop arrivals at its root, each leaf is aimed there on the global route, and
-the lockup latches move up the tree (`flow/clock_balance.tcl`). The flat clock skew went from 100.0 ps in top run 12 to
-74.6 ps. The leaf pads moved the port registers' mean clock later than the clock gates' own pins, so a hold buffer on
-the trunk of `llr_tready` left its path into the LLR output's clock-gate enables short by 4.9 ps in top run 15. The
-timing ECO on the routed top (`flow/timing_eco.tcl`) moved that delay onto the branches that need it, with five cells
-changed.
+After the tool has built each clock tree, the flow trims it. Inside the tile, delay buffers whose whole subtree is late
+are taken out and early clock gates are padded (`flow/clock_trim.tcl`). At the top, late delay buffers and leaf pads
+come out, except a delay buffer whose output net drives the trunk, the tree is moved to the middle of the tiles' flop
+arrivals at its root, each leaf is aimed there on the global route, and the lockup latches move up the tree
+(`flow/clock_balance.tcl`).
 
 ## Targets
 
@@ -51,8 +35,8 @@ the Run column names another run.
 |---|---|---|---|---|
 | Core clock | 850 MHz (1176 ps) | tile: sign-off setup +38.7 ps (SS) and hold +24.2 ps (SS) and +6.7 ps (FF) in both modes; top: sign-off setup +28.3 ps (SS) and hold +27.5 ps (SS) and +6.1 ps (FF) in both modes, after the threshold-voltage and timing ECOs; flat timing through both levels with sign-off's parasitics: func setup +14.1 ps (SS), hold +24.2 ps (SS) and +5.5 ps (FF) in both modes, shift setup +4,482.2 ps | runs/top-r17 | 5522162 |
 | Complex multiply-accumulates a cycle | 8 | 8 (`FIGURE cmac_per_cycle`, bench run test=workload; sign-off's `bench_cmac_per_cycle` and goals check) | runs/top-r17 | 5522162 |
-| Cells a tile | 22,000 (estimate) | 24,881 at synthesis with RF_ENTRIES 8 (sign-off's `synth_cells`, the same since tile run 6), 22,686 with buffers and ties aside | runs/tile-r06, runs/top-r17 | 2918e4c, 5522162 |
-| Cells of the top | 17,000 (estimate) | 39,868 at first synthesis, 35,024 by sign-off's count of the synthesized netlist (`synth_cells`; 35,029 before the ring node's repair) and 31,706 cells with buffers and ties aside in sign-off's size check of release 1.0; the estimate is exceeded about twice over (architecture document, Cells and area) | runs/top-r01, runs/top-r16, runs/top-r17 | 8e01931, 5616933, 5522162 |
+| Cells a tile | 22,000 (estimate) | 24,881 at synthesis with RF_ENTRIES 8 (sign-off's `synth_cells`), 22,686 with buffers and ties aside (sign-off's size check) | runs/top-r17 | 5522162 |
+| Cells of the top | 17,000 (estimate) | 35,024 by sign-off's count of the synthesized netlist (`synth_cells`) and 31,684 with buffers and ties aside (sign-off's size check); the estimate is exceeded about twice over (architecture document, Cells and area) | runs/top-r17 | 5522162 |
 | Outline | tile at most 6,475 um², top at most 92,150 um² | tile 80.46 x 80.46 um (6,473.8 um²), top 375.84 x 245.16 um (92,141 um²), sign-off's goals check passes at both levels | runs/top-r17 | 5522162 |
 | Tile utilization | 58% at the end | 58.3% routed at 80.46 um square (`scripts/utilization.py`, `make checks`) | runs/top-r17 | 5522162 |
 | Channels between tiles | at most 12 um | 10.02 um (`scripts/channels.py` on the routed top, `make checks`) | runs/top-r17 | 5522162 |
@@ -60,28 +44,18 @@ the Run column names another run.
 | Insertion delay and skew | 595 ps and 100 ps through the hierarchy | 465.8 to 535.7 ps, skew 69.9 ps at SS; 274.7 to 343.8 ps, skew 69.1 ps at FF; 344.6 to 413.4 ps, skew 68.7 ps at TT (29,052 sinks, `scripts/clock_tree.tcl` on both final netlists with sign-off's parasitics) | runs/top-r17 | 5522162 |
 | SLVT share | at most 25% | 0.0% (tile), 0.1% (top: 39 of 46,124 standard cells, after both ECOs) (`scripts/slvt_share.py` on the final databases, `make checks`) | runs/top-r17 | 5522162 |
 | Flops behind clock gates | at least 92% | 99.9% (tile, 2,750 of 2,753), 97.5% (top, 6,843 of 7,016) in the synthesized netlists (`scripts/gated_flops.py`, `make checks`) | runs/top-r17 | 5522162 |
-| Static IR drop | 3% per rail, shared in the limits as 0.5% for the tile and 2.5% for the top | tile: 0.15% on VDD and 0.23% on VSS; top: 2.18% on VDD and 1.79% on VSS, fed at the modeled bumps (sign-off's `ir` check; release 1.0's top gave 1.25% and 1.29%) | runs/top-r17 | 5522162 |
-| Idle and two-lane power | 15% and 40% of full load | idle 13.2% and two lanes 37.6% of the workload's standard-cell power (48.75 mW), in windows between the testbench's `POWER MARK` lines, on the final netlists with their parasitics at SS (`make power-ratios`; SRAM power, an estimate, is left out; `doc/power.rst` gives release 1.0's figures, with TT for reference) | runs/top-r17 | 5522162 |
+| Static IR drop | 3% per rail, shared in the limits as 0.5% for the tile and 2.5% for the top | tile: 0.15% on VDD and 0.23% on VSS; top: 2.18% on VDD and 1.79% on VSS, fed at the modeled bumps (sign-off's `ir` check) | runs/top-r17 | 5522162 |
+| Idle and two-lane power | 15% and 40% of full load | idle 13.2% and two lanes 37.6% of the workload's standard-cell power (48.75 mW), in windows between the testbench's `POWER MARK` lines, on the final netlists with their parasitics at SS (`make power-ratios`; SRAM power, an estimate, is left out; `doc/power.rst` gives the figures, with TT for reference) | runs/top-r17 | 5522162 |
 | Scan | every flop on a chain, shift through every chain | tile: four chains of 688 to 689 flops; top: 16 chains of 45 to 2,065 flops through the tiles; shift passes through every chain of both final netlists and fails on a copy with two SI connections swapped (`make scan-shift top-scan-shift`) | runs/top-r17 | 5522162 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks) in `make signoff`; top SIGNOFF PASS (29 checks) under `--record`, which wrote `runs/signoff.csv` at aa4b450, then SIGNOFF PASS (30 checks) in a plain run; in `make signoff` itself the top passed every check but `record`, whose figures the repairs had moved (262 excepted endpoints against 236, 619,459 um of wire against 633,051). Release 1.0 (top run 16): SIGNOFF PASS at both levels, under `--release` too | runs/top-r17, runs/top-r16 | 5522162, aa4b450, 5c133d1 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks) in `make signoff`; top SIGNOFF PASS (29 checks) under `--record`, which wrote `runs/signoff.csv` at aa4b450, then SIGNOFF PASS (30 checks) in a plain run; in `make signoff` itself the top passed every check but `record`. `signoff run --release` has not been run on this build | runs/top-r17 | 5522162, aa4b450 |
 
-## Release 1.0
+## Weaknesses
 
-Release 1.0 is the build of top run 16 at commit 5c133d1: a clean `make signoff` (runs/top-r16), continued in the
-same build at 5616933 and at 5c133d1, then `signoff run --release` at both levels and `make handoff` from the same
-build. The record of sign-off (runs/signoff.csv) was written again from that build at 5616933 in a run of its own.
+Weaknesses that stay open:
 
-| Level | `signoff run` in `make signoff` | `signoff run --release` |
-|---|---|---|
-| `vbp_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks |
-| `vbp_top` | SIGNOFF PASS, 30 checks (at 5616933: SIGNOFF OPEN on its record alone, until the record was written again) | SIGNOFF PASS, 30 checks |
-
-Release 1.0 had no open item in sign-off, and every target was met in top run 16; top run 17 meets every target of the
-table above, with no open item. Weaknesses that stay open:
-
-- The top's IR drop rose from 1.25% to 2.18% on VDD between top runs 16 and 17, at the same bumps and grid, with its
-  worst point at `delaybuf_21_clk`, the clock delay buffer in front of a trunk cell that commit 10c06f9 keeps. Against
-  the top's 2.5% that leaves 0.32 points; whether that buffer causes the rise has not been traced.
+- The top's IR drop on VDD is 2.18%, 0.32 points under its 2.5%, and 0.93 points above release 1.0's at the same bumps
+  and grid. Its worst point is `delaybuf_21_clk`, the clock delay buffer in front of a trunk cell that
+  `flow/clock_balance.tcl` keeps; whether that buffer sets the figure has not been traced.
 - After an ECO, the detailed router can stop on a pin without access (DRT-1231) at a cell that the ECO did not touch.
   The timing ECO then destroys that cell's wires and routes again in the same session, and the second attempt keeps the
   first attempt's markers to its end (621 in top run 17). Every short among them was checked against the database and
@@ -89,21 +63,25 @@ table above, with no open item. Weaknesses that stay open:
   layout's.
 - The global route stage writes its sink report (`reports/5_1_grt_trunk.txt`) after the shift constraints are read, so
   its register arrivals include the shift mode's lockup latches (report only).
-
 - Mutants: the default draw passes at both levels, with two survivors at the top and three in the tile's `all` class,
-  argued from the RTL and not proved. Another draw (`--seed 1`) failed the tile's bar on the release's bench: 25 of 30
-  caught, 83.3% against 85%. After the release, modulo cases with lengths above 256 caught one of its survivors and the
-  draw passes with 26 of 30; with those cases both levels give SIGNOFF PASS under `--release` again, at 7918fcf on the
-  release build (runs/top-r16, Review draws). Of the four left, one only holds the tile's clock gate open, one shifts
-  the tile's reset by a cycle in test mode, and two change the `busy` flags that keep the gate open while work is
-  pending; no test catches them (runs/bench-checks, Another draw of mutants and The tile's default draw).
-- DRC covers the windows that sign-off draws. Eight draws at the top reached at least 435 of 950 windows, and four
-  at the tile at least 58 of 81, all clean. ASAP7 has no LVS device deck and no antenna rules.
+  argued from the RTL and not proved. With `--seed 1` the tile catches 26 of 30 (at 7918fcf). Of the four left, one
+  only holds the tile's clock gate open, one shifts the tile's reset by a cycle in test mode, and two change the `busy`
+  flags that keep the gate open while work is pending; no test catches them (runs/bench-checks, Another draw of mutants
+  and The tile's default draw).
+- DRC covers the windows that sign-off draws. On this build its default draw covered 190 of the top's 950 windows and
+  36 of the tile's 81, all clean, and no draw with another seed has been run. ASAP7 has no LVS device deck and no
+  antenna rules.
+- `signoff run --release` has not been run on this build.
 - Figures that involve the SRAMs are estimates. The kit's SRAM has no layout and a typical view only.
 
-`make handoff` writes these views into `build/handoff`, reads each one back with the tool that would use it, and lists
-them with their SHA-256 checksums and commit in `MANIFEST` (none of them is committed). The sizes are those of top run
-17, written at commit 4f25f67 from the build of its `make signoff`, with every read-back passing:
+Release 1.0 is the build of top run 16 at commit 5c133d1 (runs/top-r16). `eco/vbp_top_vt_listed.txt` holds the cells
+that its threshold-voltage ECO took to SLVT by name; it ran at commit 5c133d1, and the flow no longer reads it.
+
+## Hand-off views
+
+`make handoff` writes the views below into `build/handoff`, reads each one back with the tool that would use it, and
+lists them with their SHA-256 checksums and commit in `MANIFEST` (none of them is committed). The sizes are those of top
+run 17, written at commit 4f25f67 from the build of its `make signoff`, with every read-back passing:
 
 | View | Files | Size (bytes) |
 |---|---|---|
@@ -118,16 +96,13 @@ them with their SHA-256 checksums and commit in `MANIFEST` (none of them is comm
 | | `vbp_tile_*.lib` | 155,848, 155,612 and 155,477 |
 | Constraints, standing alone | `vbp_top.func.sdc`, `vbp_top.shift.sdc` | 181,397 and 180,387 |
 
-The top's abstract is byte for byte that of release 1.0 (SHA-256 cd63afaa...), so the pin table of the integration
-notes holds for it. Read back by OpenSTA with the netlists and parasitics, the constraints give the flow's own worst
-figures to within 0.02 ps (func setup +28.30 ps at SS and hold +6.12 ps at FF, shift setup +4,518.80 ps and hold
-+10.95 ps). The flow resolves each port budget against one register for SS and FF together, on the extracted
-parasitics; sign-off, one corner at a time, gives setup +28.3 ps and hold +6.1 ps at FF in both modes. In release 1.0
-(top run 16, commit 5c133d1) the same views read back setup +31.97 ps and hold +9.74 ps; at 5616933 the final stage and
-the hand-off had read the SDC before the parasitics, and its budgets counted from a lockup latch 23 to 30 ps early,
-which gave hold -7.20 ps at FF (runs/top-r16). KLayout counts 8 instances of `vbp_tile` and 16 of `fakeram7_256x32` in
-the top cell. The integration notes give the pins, the supply connection, the clock's insertion and skew, the port
-budgets, resets and scan (Integration, in `doc/`), and the power summary is `doc/power.rst`.
+The integration notes' pin table is written from the top's abstract (SHA-256 cd63afaa..., `make pin-table`). Read back
+by OpenSTA with the netlists and parasitics, the constraints give the flow's own worst figures to within 0.02 ps (func
+setup +28.30 ps at SS and hold +6.12 ps at FF, shift setup +4,518.80 ps and hold +10.95 ps). The flow resolves each port
+budget against one register for SS and FF together, on the extracted parasitics; sign-off, one corner at a time, gives
+setup +28.3 ps and hold +6.1 ps at FF in both modes. KLayout counts 8 instances of `vbp_tile` and 16 of
+`fakeram7_256x32` in the top cell. The integration notes give the pins, the supply connection, the clock's insertion and
+skew, the port budgets, resets and scan (Integration, in `doc/`), and the power summary is `doc/power.rst`.
 
 ## Layout of the repository
 
