@@ -239,6 +239,10 @@ Open
   would need to route again in a new session to give a report of its own result.
 - The top's IR drop rose from 1.25% to 2.18% on VDD, with its worst point at ``delaybuf_21_clk``, the buffer that
   commit 10c06f9 keeps; the cause has not been traced.
+- Sign-off's mutants check at the top passes with 27 of 30 caught (90%, bar 85%), and one of its three survivors is
+  new with the repaired ring node: ``rtl/vbp_ring.sv`` line 82, ``u_ring.rst_n`` stuck at 0 as the condition of the
+  reset branch, in the logic of ``u_ring.dropped``. It has not been analysed, and no test catches it. The same three
+  survivors came out of CI's mutants run at ef9f95d.
 - The global route stage's sink report (``reports/5_1_grt_trunk.txt``) is written after the shift constraints are
   read, so its register arrivals take the shift mode's lockup latches at half the 10 ns period (up to 5,016 ps); the
   trunk session's own report, made before, reads the top's registers from 541.9 ps and the tiles' flops at 546.2 to

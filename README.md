@@ -63,8 +63,10 @@ Weaknesses that stay open:
   layout's.
 - The global route stage writes its sink report (`reports/5_1_grt_trunk.txt`) after the shift constraints are read, so
   its register arrivals include the shift mode's lockup latches (report only).
-- Mutants: the default draw passes at both levels, with two survivors at the top and three in the tile's `all` class,
-  argued from the RTL and not proved. With `--seed 1` the tile catches 26 of 30 (at 7918fcf). Of the four left, one
+- Mutants: the default draw passes at both levels, 27 of 30 caught at each. Two of the top's survivors (lane control
+  line 155, address generation line 322) and the three in the tile's `all` class are argued from the RTL and not
+  proved. The top's third, in the ring node (`rtl/vbp_ring.sv` line 82: `dropped` not loaded in a ring reset), has not
+  been analysed, and no test catches it. With `--seed 1` the tile catches 26 of 30 (at 7918fcf). Of the four left, one
   only holds the tile's clock gate open, one shifts the tile's reset by a cycle in test mode, and two change the `busy`
   flags that keep the gate open while work is pending; no test catches them (runs/bench-checks, Another draw of mutants
   and The tile's default draw).
