@@ -574,11 +574,11 @@ gather takes 6 cycles from address issue to register write, within the limit of 
 
 The address generator holds the first step of a modulo-mode operation for 12 cycles while it reduces its offset and step
 modulo *L*, and the sequencer issues no other step for 13 cycles after it. A modulo-mode operation of one step therefore
-takes 12 cycles more than in linear mode, and one of more steps takes 13 more, or 12 more when its first step is
-stalled. ``DEMAP`` issues one step every *m*/2 cycles (2 for symbol output), and a ``DEMAP`` starts only after the lanes
-have sent every LLR of the previous one. With every lane in ``mask`` the 20-beat LLR FIFO sustains one beat per cycle
-for QPSK. At the higher orders a step's beats leave only after its last pair, which lengthens the credit loop, and the
-output sustains less than one beat per cycle. The rate at these orders has not been measured in a recorded run.
+takes 12 cycles more than in linear mode, and one of more steps at most 13 more. ``DEMAP`` issues one step every *m*/2
+cycles (2 for symbol output), and a ``DEMAP`` starts only after the lanes have sent every LLR of the previous one. With
+every lane in ``mask`` the 20-beat LLR FIFO sustains one beat per cycle for QPSK. At the higher orders a step's beats
+leave only after its last pair, which lengthens the credit loop, and the output sustains less than one beat per cycle.
+The rate at these orders has not been measured in a recorded run.
 
 Test
 ----
